@@ -8,17 +8,31 @@ module fft_butterfly (
   output logic [23:0] difference_out
 );
 
+  // operand registers, so that the lane multiplexers in front of the butterfly
+  // and the multipliers behind it fall in separate cycles
+  logic [23:0] top_q;
+  logic [23:0] bottom_q;
+  logic [23:0] twiddle_q;
+  logic [1:0]  shift_operand_q;
+
+  always_ff @(posedge clk) begin
+    top_q <= top;
+    bottom_q <= bottom;
+    twiddle_q <= twiddle;
+    shift_operand_q <= shift;
+  end
+
   logic signed [11:0] bottom_re;
   logic signed [11:0] bottom_im;
   logic signed [11:0] twiddle_re;
   logic signed [11:0] twiddle_im;
 
-  assign bottom_re = bottom[11:0];
-  assign bottom_im = bottom[23:12];
-  assign twiddle_re = twiddle[11:0];
-  assign twiddle_im = twiddle[23:12];
+  assign bottom_re = bottom_q[11:0];
+  assign bottom_im = bottom_q[23:12];
+  assign twiddle_re = twiddle_q[11:0];
+  assign twiddle_im = twiddle_q[23:12];
 
-  // first register stage: partial products of bottom and twiddle
+  // products of bottom and twiddle
   logic signed [22:0] re_re_q;
   logic signed [22:0] im_im_q;
   logic signed [22:0] re_im_q;
@@ -32,9 +46,9 @@ module fft_butterfly (
     im_im_q <= bottom_im * twiddle_im;
     re_im_q <= bottom_re * twiddle_im;
     im_re_q <= bottom_im * twiddle_re;
-    top_re_q <= top[11:0];
-    top_im_q <= top[23:12];
-    shift_q <= shift;
+    top_re_q <= top_q[11:0];
+    top_im_q <= top_q[23:12];
+    shift_q <= shift_operand_q;
   end
 
   // top scaled to the products, with the rounding half of the shift

@@ -19,7 +19,7 @@ module fft_top
 );
 
   // cycles from a read request to its write request
-  localparam int LATENCY = (FFT_BUTTERFLIES == 2) ? 5 : 6;
+  localparam int LATENCY = (FFT_BUTTERFLIES == 2) ? 6 : 7;
 
   // control
   logic               single;
@@ -228,7 +228,9 @@ module fft_top
   end else begin : g_one
 
     // lane a in the first cycle after the read data, lane b in the second;
-    // lane_b_q is valid[4] again, kept apart for the twiddle multiplexer
+    // lane_b_q is valid[4] again, kept apart for the twiddle multiplexer.
+    // Lane a leaves the butterfly two cycles after its operands and is held
+    // for one cycle, to be written together with lane b.
     logic        lane_b_q;
     logic [7:0]  top_q;
     logic [7:0]  bottom_q;
@@ -260,7 +262,7 @@ module fft_top
     );
 
     always_ff @(posedge clk) begin
-      if (valid[4]) begin
+      if (valid[5]) begin
         hold_sum_q <= unit_sum;
         hold_difference_q <= unit_difference;
       end

@@ -488,6 +488,8 @@ module teq_core
   );
 
   seq_mux u_seq_mux (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
     .step            (step),
     .map_work0_req   (map_work0_req),
     .map_work1_req   (map_work1_req),

@@ -30,20 +30,20 @@ before it adds, which keeps the read data, the operand select and one 12 by
      - Four forward, as two passes (q = 0, then q = 1)
      - spec, pair layout
      - work addresses 0 to 127
-     - 2,130
+     - 2,146
    * - ``FFT_SOFT``
      - One forward
      - work soft region, single layout (base 128)
      - spec addresses 0 to 63
-     - 554
+     - 562
    * - ``FFT_INVERSE``
      - One inverse
      - as ``FFT_SOFT``
      - as ``FFT_SOFT``
-     - 554
+     - 562
 
-The cycle counts are for two butterflies. With one butterfly they are 4,178
-and 1,066. No other address is read or written. In particular work
+The cycle counts are for two butterflies. With one butterfly they are 4,194
+and 1,074. No other address is read or written. In particular work
 addresses 128 to 255 keep their contents in ``FFT_HYDROPHONES``, and work
 addresses 0 to 127 and 192 to 255 keep theirs in the single modes.
 
@@ -257,7 +257,7 @@ does the same with the bank 1 word.
 Because positions P and P + 2^m differ in one index bit, and because a
 bit-reversed index has the parity of the index itself, no cycle reads or
 writes one macro twice. The pair that a stage reads is written only by the
-stage before it and the stage after it, and a turnaround of five idle read
+stage before it and the stage after it, and a turnaround of six idle read
 cycles lets the last write of a stage leave before the first read of the
 next one. A word read in stage s + 1 was written at least 32 cycles earlier
 in stage s (64 in ``FFT_HYDROPHONES``), against the two cycles that the
@@ -268,18 +268,18 @@ Timing
 
 Take the cycle in which ``start`` is high as cycle 0. With two butterflies
 the read request of element c of the j-th stage of the step (j from 0) is
-held in cycle 2 + 133 j + c in ``FFT_HYDROPHONES`` and 2 + 69 j + c in the
-single modes. Its write request follows five cycles later, and ``done`` is
-high in cycle 2,130 or 554. With one butterfly one read is issued every
+held in cycle 2 + 134 j + c in ``FFT_HYDROPHONES`` and 2 + 70 j + c in the
+single modes. Its write request follows six cycles later, and ``done`` is
+high in cycle 2,146 or 562. With one butterfly one read is issued every
 second cycle, each word is read once and both lanes go through the same
 butterfly in consecutive cycles. The read request is then held in cycle
-2 + 261 j + 2c or 2 + 133 j + 2c, the write follows six cycles later and
-``done`` is high in cycle 4,178 or 1,066.
+2 + 262 j + 2c or 2 + 134 j + 2c, the write follows seven cycles later and
+``done`` is high in cycle 4,194 or 1,074.
 
 The read data is taken from the ``*_rdata`` inputs three cycles after the
-cycle of the request. The butterfly then has two register stages. The first
-selects the operands and multiplies b by the twiddle (four 12 by 12 bit
-products). The second forms both sums, rounds and shifts, and its result is
+cycle of the request. The butterfly then has three register stages. The first
+selects the operands, the second multiplies b by the twiddle (four 12 by 12
+bit products), and the third forms both sums, rounds and shifts, and its result is
 loaded into the write request. The shift of a stage is loaded one cycle
 after its first read request, from the range flags collected over the write
 data of the stage before.

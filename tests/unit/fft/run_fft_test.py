@@ -21,8 +21,8 @@ SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.
 HYDROPHONES, SOFT, INVERSE = 0, 1, 2
 OUTSIDE = 3
 MACROS = ("spec0", "spec1", "work0", "work1")
-CYCLES = {2: {HYDROPHONES: 2130, SOFT: 554, INVERSE: 554, OUTSIDE: 554},
-          1: {HYDROPHONES: 4178, SOFT: 1066, INVERSE: 1066, OUTSIDE: 1066}}
+CYCLES = {2: {HYDROPHONES: 2146, SOFT: 562, INVERSE: 562, OUTSIDE: 562},
+          1: {HYDROPHONES: 4194, SOFT: 1074, INVERSE: 1074, OUTSIDE: 1074}}
 UNKNOWN = None
 
 
@@ -222,13 +222,12 @@ def read_case(name):
 def build(build_dir, butterflies):
     os.makedirs(build_dir, exist_ok=True)
     package = os.path.join(ROOT, "rtl", "teq_pkg.sv")
-    if butterflies != 2:
-        text = open(package).read()
-        text, n = re.subn(r"FFT_BUTTERFLIES = \d", f"FFT_BUTTERFLIES = {butterflies}", text)
-        assert n == 1
-        package = os.path.join(build_dir, "teq_pkg.sv")
-        with open(package, "w") as f:
-            f.write(text)
+    text = open(package).read()
+    text, n = re.subn(r"FFT_BUTTERFLIES = \d", f"FFT_BUTTERFLIES = {butterflies}", text)
+    assert n == 1
+    package = os.path.join(build_dir, "teq_pkg.sv")
+    with open(package, "w") as f:
+        f.write(text)
     sources = [package] + sorted(
         os.path.join(ROOT, "rtl", f) for f in os.listdir(os.path.join(ROOT, "rtl")) if f.startswith("fft_"))
     sources += [os.path.join(ROOT, "rtl", "mem_sp.sv"),
