@@ -7,3 +7,9 @@ set_input_delay -clock adc_clk -min 0.0 $adc_bus
 # The bound of one core period keeps every bit settled before the toggle leaves its synchronizer.
 set_max_delay -ignore_clock_latency 8.680 -from [get_clocks adc_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
+
+# Outside the shift mode the adc bus reaches the core clock only at the scan data pins of the chain
+# heads on adc_data[5:0], which scan_en held low deselects. The flop's setup arc from its scan data
+# pin does not follow scan_en, so these paths are cut here.
+set_false_path -from [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5]}] \
+  -to [get_clocks clk]
