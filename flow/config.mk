@@ -32,12 +32,12 @@ export SYNTH_ARGS = -booth -arith_tree
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan: the core is sized from the netlist in floorplan.tcl
-# CELL_AREA_GROWTH estimates what scan (+12%), the clock tree and repair (+15%) add to the synthesized
-# cells, so that the routed design lands on the target; correct it after the first routed run.
+# CELL_AREA_GROWTH estimates what scan, the clock tree and repair add to the synthesized cells, so that
+# the design lands on the target. The first run through the clock tree grew the cells 1.38 times.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export CORE_UTILIZATION_TARGET = 53
-export CELL_AREA_GROWTH = 1.30
+export CELL_AREA_GROWTH = 1.40
 export CORE_ASPECT_RATIO_TARGET = 1.28
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pads.tcl
 export DONT_BUFFER_PORTS = 1

@@ -48,7 +48,7 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst iterm
   dict lappend pins_of [$inst getName] $iterm
 }
-set buffer_delay 0.25
+set buffer_delay 0.45
 dict for {macro iterms} $pins_of {
   set inst [$block findInst $macro]
   set arrivals {}

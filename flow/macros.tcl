@@ -18,10 +18,11 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
-# Both stacks start at the west edge, so their channels open towards the adc pads, and the east
-# column stays free for the decoder, sequencer and output interface.
+# Each stack is split into a west and an east column against the core edges. The macros block Metal1 to
+# Metal4, so the middle between the columns is the vertical routing channel from the central band to the
+# sample and FFT channels, and the logic of those channels can spread into it.
 set west [expr {$core_left + $::halo}]
-set east [expr {$west + [macro_width u_samp_a0] + 2 * $::halo}]
+set east [expr {$core_right - $::halo - [macro_width u_samp_a1]}]
 
 # south: samples a in MX, the sample channel, samples b in R0
 set y [expr {$core_bottom + $::halo}]
