@@ -7,7 +7,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # board
-set_input_transition 1.0 [all_inputs]
+set_input_transition 2.0 [all_inputs]
+set_input_transition 1.0 [get_ports {clk adc_clk tck}]
 set_load 10.0 [all_outputs]
 
 # kit limit
