@@ -40,16 +40,26 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
-	$(ORFS) finish
+# The kit's seal ring, sized to the die, is merged into the final GDS. Its PCell takes w along y and
+# l along x.
+SEAL = $(BUILD)/objects/sealring.gds
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(SEAL): $(RESULTS)/2_floorplan.odb
+	openroad -python -exit -no_splash flow/die_size.py $< | tail -1 > $@.size
+	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$(cut -d' ' -f2 $@.size) -rd height=$$(cut -d' ' -f1 $@.size) -rd output=$(abspath $@)
+
+final: route $(SEAL)
+	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
 
-# every landing: bench, the flow through global placement with its gate, early sign-off, floorplan targets
+# every landing: bench, coverage and mutants, the flow through global placement with its gate, early sign-off, floorplan targets
 ci:
 	rm -rf build/ci
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) globalplace BUILD=build/ci
 	signoff run $(SIGNOFF_CONFIG) --early build/ci/results/3_3_place_gp.odb --out build/signoff_early
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/ci/results/3_3_place_gp.odb
