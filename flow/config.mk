@@ -56,7 +56,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pdn_pads.tcl
 
 # placement
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement keeps the unit output registers beside their logic. Without it the request
+# registers were pulled towards the macro wrappers, and their last gates drove 0.15 pF of wire.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
@@ -73,7 +75,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TEQ_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 export MACRO_CLOCK_ADVANCE = 1.0
-export TNS_END_PERCENT = 5
+export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing
