@@ -85,8 +85,9 @@ dict for {macro iterms} $pins_of {
     }
   }
   set net [lindex $best 0]
+  # a netlist cannot give a cell and a wire one name
   set name [string map {. _} $macro]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
   set clock_net [odb::dbNet_create $block $name]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $net

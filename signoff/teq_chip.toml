@@ -2,10 +2,15 @@ include = ["signoff/teq_chip.limits.toml", "signoff/teq_chip.coverage.toml"]
 design = "design.json"
 patience = 4
 
+# the build folder and the stage that is judged, so that an earlier database can be read with -D
+[vars]
+build = "build/teq_chip"
+stage = "6_final"
+
 [files]
-synth = "build/teq_chip/results/1_2_yosys.v"
-odb = "build/teq_chip/results/6_final.odb"
-gds = "build/teq_chip/results/6_final.gds"
+synth = "$build/results/1_2_yosys.v"
+odb = "$build/results/$stage.odb"
+gds = "$build/results/$stage.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
