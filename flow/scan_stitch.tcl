@@ -91,9 +91,23 @@ for {set k 0} {$k < $chains} {incr k} {
     set domain [lindex $order end 3]
   }
 
-  # A chain must not end on the first stage of a synchronizer, so such a flop swaps with its neighbour.
-  if {[string match *stage1_q* [[lindex $order end 0] getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  # The first stage of a synchronizer may feed only its second stage, so it must not end a chain or
+  # stand before a lockup latch. Such a flop changes places with the nearest flop of its own tree
+  # before it that is not a first stage.
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    set flop [lindex $order $i]
+    set flop_domain [lindex $flop 3]
+    if {![string match *stage1_q* [[lindex $flop 0] getName]]} continue
+    if {$i < [llength $order] - 1 && [lindex $order [expr {$i + 1}] 3] eq $flop_domain} continue
+    set j [expr {$i - 1}]
+    while {$j >= 0 && [lindex $order $j 3] eq $flop_domain && [string match *stage1_q* [[lindex $order $j 0] getName]]} {
+      incr j -1
+    }
+    if {$j < 0 || [lindex $order $j 3] ne $flop_domain} {
+      utl::error FLW 912 "scan: [[lindex $flop 0] getName] ends a run of its clock tree in chain $k"
+    }
+    set moved [lindex $order $j]
+    set order [linsert [lreplace $order $j $j] $i $moved]
   }
   lappend orders $order
 }

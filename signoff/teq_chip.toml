@@ -1,4 +1,4 @@
-include = ["signoff/teq_chip.limits.toml", "signoff/teq_chip.coverage.toml"]
+include = ["signoff/teq_chip.limits.toml", "signoff/teq_chip.coverage.toml", "signoff/teq_chip.crossings.toml"]
 design = "design.json"
 patience = 4
 
@@ -89,3 +89,14 @@ name = "t*"
 modes = ["shift", "capture", "mbist"]
 input_ns = [0.0, 40.0]
 output_ns = [0.0, 40.0]
+
+# scan: lockup latches between the core, adc and output clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each chain across a change of clock tree while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, "u_core.u_tap.test_mode*/Q" = 0 }
+stage = "layout"
+reason = "scan flops, their stitching and the lockup latches are added after synthesis; functional mode holds scan_en and the test-control register low"
