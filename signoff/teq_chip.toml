@@ -67,7 +67,7 @@ input_ns = [0.0, 55.0]
 [[timing.port]]
 name = "adc_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "out_*"
