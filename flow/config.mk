@@ -80,8 +80,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing
 # Diodes guard the macro pins, whose abstracts carry no antenna values, before global routing. Fill goes
-# in ahead of detailed routing, and without decap cells, which break M1.b.
+# in after detailed routing, so that the antenna repair behind the router still finds free sites, and
+# without decap cells, which break M1.b.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/macro_diodes.tcl
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

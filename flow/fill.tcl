@@ -1,2 +1,0 @@
-filler_placement $::env(FILL_CELLS)
-check_placement
