@@ -159,6 +159,11 @@ carry no input delay. Their timing is given under SPI port. ``rst_n`` and
 ``scan_en`` is held by case analysis in every mode, and the tester changes it
 at least 20 ns before the next rising edge of ``clk`` and ``adc_clk``.
 
+While shifting, ``clk`` and ``adc_clk`` run in phase at 25 MHz. The tester
+changes the scan inputs ``adc_data[5:0]`` between 5 ns and 10 ns after a
+rising edge, and strobes the scan outputs before the next rising edge. The
+outputs change at most 10 ns after the edge.
+
 Board conditions
 ~~~~~~~~~~~~~~~~
 
