@@ -97,6 +97,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches hold each chain across a change of clock tree while shifting"
 
 [[inserted]]
-hold = { scan_en = 0, "u_core.u_tap.test_mode*/Q" = 0 }
+hold = { scan_en = 0, "u_core.u_tap.test_mode$_DFFE_PN0P_/Q" = 0 }
 stage = "layout"
 reason = "scan flops, their stitching and the lockup latches are added after synthesis; functional mode holds scan_en and the test-control register low"

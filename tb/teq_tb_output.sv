@@ -22,6 +22,7 @@ module teq_tb_output (
   bit enable = 1'b1;
   real rise_ns = 0.0;
   longint rises = 0;
+  bit reset_seen = 1'b0;
 
   initial begin
     for (int i = 0; i < MAX_NIBBLES; i++) begin
@@ -40,6 +41,7 @@ module teq_tb_output (
 
   // a reset cuts the block in progress, and the outputs fall at once
   always @(negedge rst_n) begin
+    reset_seen = 1'b1;
     if (in_block) begin
       cut++;
       cut_nibbles = count;
@@ -52,9 +54,11 @@ module teq_tb_output (
     end
   end
 
-  // the nibble launched on a rising edge is sampled on the next falling edge
+  // The nibble launched on a rising edge is sampled on the next falling edge.
+  // Nothing is judged before the first reset, since a netlist starts from
+  // random state.
   always @(negedge out_clk) begin
-    if (enable && rst_n) begin
+    if (enable && rst_n && reset_seen) begin
       sample();
     end
   end
