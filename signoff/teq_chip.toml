@@ -97,6 +97,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches hold each chain across a change of clock tree while shifting"
 
 [[inserted]]
-hold = { scan_en = 0, "u_core.u_tap.test_mode$_DFFE_PN0P_/Q" = 0 }
+hold = { scan_en = 0, "u_core.u_scan_mux0/S" = 0, "u_core.u_scan_mux1/S" = 0, "u_core.u_scan_mux2/S" = 0, "u_core.u_scan_mux3/S" = 0, "u_core.u_scan_mux4/S" = 0, "u_core.u_scan_mux5/S" = 0 }
 stage = "layout"
-reason = "scan flops, their stitching and the lockup latches are added after synthesis; functional mode holds scan_en and the test-control register low"
+reason = "scan flops, their stitching into the scan output buffers and the lockup latches are added after synthesis; functional mode holds scan_en low and the scan output muxes on the functional outputs"
