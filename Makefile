@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_FILES="$(abspath $(RTL_FILES))" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan globalplace place cts route final signoff ci clean
+.PHONY: all synth floorplan globalplace place cts route final signoff handoff ci clean
 
 all: place
 
@@ -64,8 +64,23 @@ $(SEAL): $(RESULTS)/2_floorplan.odb
 final: route $(SEAL)
 	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
 
+# The installed sign-off command, then the project's own checks of what it does not measure. Every
+# check runs, and the target fails if any of them failed.
+SIGNOFF_OUT ?= build/signoff
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	openroad -python -exit -no_splash scripts/check_final.py $(BUILD) || status=1; \
+	$${PYTHON_EXE:-python3} scripts/check_tm2.py $(RESULTS)/6_final.gds || status=1; \
+	python3 scripts/scan_sim.py $(BUILD) || status=1; \
+	python3 scripts/mbist_sim.py $(BUILD) || status=1; \
+	python3 scripts/reset_xsim.py $(BUILD) || status=1; \
+	exit $$status
+
+# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, scan chains and test pins
+handoff: final
+	scripts/handoff.sh $(BUILD) $(RESULTS)/6_final.gds
 
 # every landing: bench, coverage and mutants, the flow through global placement with its gate, early sign-off, floorplan targets
 ci:

@@ -1,0 +1,217 @@
+# OpenROAD passes no arguments to a Tcl script, so the database, corner (slow, fast or typ) and SPEF
+# (may be empty) come from CLOCK_REPORT_DB, CLOCK_REPORT_CORNER and CLOCK_REPORT_SPEF. CLOCK_REPORT_SDC
+# may name another mode file than func.
+set root [file dirname [file dirname [file normalize [info script]]]]
+set corner $::env(CLOCK_REPORT_CORNER)
+set sdc [expr {[info exists ::env(CLOCK_REPORT_SDC)] ? $::env(CLOCK_REPORT_SDC) : "constraints/func.sdc"}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set clocks {clk adc_clk clk_div4 tck}
+
+# one corner only: with several loaded, a generated clock takes the slow latency at every corner
+set suffixes {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+}
+lassign [dict get $suffixes $corner] stdcell io sram
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/$stdcell.lib
+read_liberty $kit/sg13g2_io/lib/$io.lib
+read_db $::env(CLOCK_REPORT_DB)
+set block [ord::get_db_block]
+set macros {}
+set sram_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    dict set sram_masters [[$inst getMaster] getName] 1
+  }
+}
+foreach master [dict keys $sram_masters] {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram.lib
+}
+
+# The mode files source each other by paths from the repository root.
+cd $root
+read_sdc $sdc
+unset_timing_derate
+set_propagated_clock [all_clocks]
+source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+
+# parasitics: the flow's SPEF, else an extraction of the routed wires, else the global route, else
+# placement for a database not yet routed
+set wired 0
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set wired 1
+  }
+  if {[llength [$net getGuides]]} {
+    set guided 1
+  }
+  if {$wired && $guided} break
+}
+if {$::env(CLOCK_REPORT_SPEF) ne ""} {
+  read_spef $::env(CLOCK_REPORT_SPEF)
+  set parasitics "extracted, $::env(CLOCK_REPORT_SPEF)"
+} elseif {$wired} {
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid].spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $flow_home/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set parasitics "extracted here from the routed wires"
+} elseif {$guided} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, the database has no routing"
+}
+puts "clock_report $corner parasitics $parasitics, derates off, late arrivals"
+
+# latest arrival of each clock edge at a pin: rise and fall
+proc edge_arrivals {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set arrivals {}
+  foreach {- clock edge rise fall} [regexp -all -inline {\((\S+) ([\^v])\) r \S+:(\S+) f \S+:(\S+)} $text] {
+    dict set arrivals "$clock $edge" [list $rise $fall]
+  }
+  return $arrivals
+}
+
+# insertion of each clock at a clock pin, counted from the arrival of the same edge at the clock's source
+proc insertions {pin} {
+  set result {}
+  foreach {key values} [edge_arrivals $pin] {
+    lassign $key clock edge
+    set rise [lindex $values 0]
+    if {$rise eq "---" || ![dict exists $::source_arrival $key] || [dict exists $result $clock]} continue
+    dict set result $clock [expr {$rise - [dict get $::source_arrival $key]}]
+  }
+  return $result
+}
+
+set source_arrival {}
+foreach clock $clocks {
+  set found [get_clocks -quiet $clock]
+  if {$found eq ""} {
+    puts "clock_report $corner: no clock $clock in $sdc"
+    continue
+  }
+  set source [lindex [get_property $found sources] 0]
+  set source_name($clock) [get_full_name $source]
+  foreach {key values} [edge_arrivals $source] {
+    lassign $key name edge
+    if {$name ne $clock} continue
+    dict set source_arrival $key [expr {$edge eq "^" ? [lindex $values 0] : [lindex $values 1]}]
+  }
+}
+
+# register and macro clock pins
+set register_pins {}
+set macro_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  foreach {clock insertion} [insertions $pin] {
+    dict lappend register_pins $clock $insertion
+    dict set register_insertion([$inst getName]) $clock $insertion
+  }
+}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach {clock insertion} [insertions $pin] {
+      dict lappend macro_pins $clock $insertion
+      dict lappend macro_insertion([$inst getName]) $clock $insertion
+    }
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+foreach clock $clocks {
+  if {![dict exists $register_pins $clock]} {
+    puts "clock_report $corner: no register clock pin on $clock"
+    continue
+  }
+  set values [dict get $register_pins $clock]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set line [format "clock_report %s clock %s from %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+    $corner $clock $source_name($clock) [llength $values] $low $high [mean $values] [expr {$high - $low}]]
+  if {[dict exists $macro_pins $clock]} {
+    set values [dict get $macro_pins $clock]
+    append line [format ", %d macro clock pins %.3f to %.3f ns" [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  if {[dict exists $source_arrival "$clock ^"] && [dict get $source_arrival "$clock ^"] != 0.0} {
+    append line [format ", source latency %.3f ns" [dict get $source_arrival "$clock ^"]]
+  }
+  puts $line
+}
+
+# The registers of a macro are the flops whose data pins sit on its signal nets, through buffers and delay
+# cells. A scan input on such a net belongs to the next flop of a chain and does not count.
+proc macro_registers {inst} {
+  set registers {}
+  set queue {}
+  set visited {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    lappend queue [list $net 0]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      set master [[$other getMaster] getName]
+      if {[string match sg13g2_*df* $master]} {
+        if {[[$iterm getMTerm] getName] in {D Q}} {
+          dict set registers [$other getName] 1
+        }
+      } elseif {$depth < 4 && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        foreach pin {A X Y} {
+          set next [$other findITerm $pin]
+          if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+            lappend queue [list [$next getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+foreach inst $macros {
+  set name [$inst getName]
+  if {![info exists macro_insertion($name)]} {
+    puts "clock_report $corner: no clock at $name"
+    continue
+  }
+  foreach {clock values} $macro_insertion($name) {
+    set arrivals {}
+    foreach register [macro_registers $inst] {
+      if {[info exists register_insertion($register)] && [dict exists $register_insertion($register) $clock]} {
+        lappend arrivals [dict get $register_insertion($register) $clock]
+      }
+    }
+    if {![llength $arrivals]} {
+      puts "clock_report $corner: no registers on $clock beside $name"
+      continue
+    }
+    puts [format "clock_report %s macro %s on %s: clock pins %.3f ns, %d registers at %.3f ns mean, advance %.3f ns" \
+      $corner $name $clock [mean $values] [llength $arrivals] [mean $arrivals] [expr {[mean $arrivals] - [mean $values]}]]
+  }
+}
