@@ -3,68 +3,68 @@ Floorplan and clocking
 
 Honeyguide-TEQ is one flat die with a ring of 61 pads around a rectangular
 core. The eleven SRAM macros sit in two stacks against the south and north
-core edges, the sample macros in the south near the ADC pads and the FFT,
-spectrum and channel-estimate macros in the north. The logic fills the
-channels between facing macro pins, the central band between the stacks and
-the east column, where ``u_llr`` sits next to the decoder and the output
-pads. The power grid is described in the power grid specification.
+core edges, the sample macros in the south and the FFT, spectrum and
+channel-estimate macros in the north. Each stack is split into a west and an
+east column against the core edges. The logic fills the channels between
+facing macro pins, the central band between the stacks and the middle of the
+core between the columns, which is also the vertical routing channel.
+``u_llr`` sits at the east end of the central band next to the decoder and
+the output pads. The power grid is described in the power grid specification.
 
-Figures in this document come from run ``ci``, which is ``make ci`` at commit
-b68489b (one FFT butterfly, flow through global placement, results in
-``build/ci``). A figure without a run is a derivation from the ones that are
-named.
+Figures in this document come from run ``b6``, the flow to the final GDS
+with the RTL and flow scripts of commit 0ece6a8 (see runs/back_end_3.rst), unless
+another run is named. A figure without a run is a derivation from the ones
+that are named.
 
 Die and core size
 -----------------
 
 The core is sized in ``flow/floorplan.tcl`` from the synthesized netlist. The
 standard cell area (without the buffers that the floorplan step removes) is
-grown by ``CELL_AREA_GROWTH`` = 1.30 for scan, clock tree and repair, the
+grown by ``CELL_AREA_GROWTH`` = 1.40 for scan, clock tree and repair, the
 macro area is added, and the sum is divided by the 53% utilization target.
 Utilization counts standard cells without fill and decap, plus macros, over
 the core area. The width and height follow from the aspect ratio target of
 1.28 (the limit is 1.3) and are rounded up to the site width (0.48 um) and
-the row height (3.78 um). The growth factor is an estimate and must be
-corrected after the first routed run.
+the row height (3.78 um). The growth factor is an estimate. The first clock
+tree run measured 1.38, and the routed run ``b6`` grew the cells from
+1,123,453 um2 to 1,546,874 um2 (1.38 times).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Plan
-     - Run ``ci``
+     - Run ``b6``
    * - Standard cells, synthesized
      - 0.65 mm2 (estimate)
-     - 1,131,142 um2
-   * - Standard cells with ties, placed
+     - 1,123,453 um2
+   * - Standard cells, routed (no fill or diodes)
      -
-     - 1,181,227 um2
+     - 1,546,874 um2
    * - Macros (11)
      - 1.25 mm2
      - 1,247,974 um2
    * - Core
      - 2,140 x 1,675 um (3.58 mm2)
-     - 2,562.72 x 2,003.40 um (5,134,153 um2)
+     - 2,610.24 x 2,041.20 um (5,328,022 um2)
    * - Aspect ratio
      - 1.3 at most
      - 1.279
-   * - Utilization as placed
-     -
-     - 47.3%
-   * - Utilization with cells grown by 1.30
+   * - Utilization, routed
      - 53%
-     - 54.2%
+     - 52.5%
    * - Core origin
      -
      - (380.16, 381.78) um
    * - Die
      -
-     - 3,323.04 x 2,766.96 um
+     - 3,370.56 x 2,804.76 um
 
-For run ``ci`` the core area is (1,131,142 x 1.30 + 1,247,974) / 0.53 =
-5,129,167 um2, which at an aspect ratio of 1.28 gives 2,562.29 x 2,001.79 um,
-rounded up to 5,339 sites and 530 rows. The synthesized cell area is 1.74
-times the plan's estimate, so the core grew by 43% over the plan. The
+For run ``b6`` the core area is (1,123,453 x 1.40 + 1,247,974) / 0.53 =
+5,322,140 um2, which at an aspect ratio of 1.28 gives 2,610.0 x 2,039.1 um,
+rounded up to 5,438 sites and 540 rows. The synthesized cell area is 1.73
+times the plan's estimate, so the core grew by 49% over the plan. The
 floorplan check (``scripts/check_floorplan.py``) accepts 53% +- 1.5% with
 the growth applied.
 
@@ -160,47 +160,51 @@ Metal5 straps. R0 puts the pins on the south edge, MX on the north edge.
      - Size (um)
      - Orientation
      - Pins face
-     - Lower left, run ``ci`` (um)
+     - Lower left, run ``b6`` (um)
    * - ``u_samp_a0``, ``u_samp_a1``
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 784.48 x 191.34
      - MX
      - sample channel
-     - (420.16, 421.78), (1,284.64, 421.78)
+     - (420.16, 421.78), (2,165.92, 421.78)
    * - ``u_samp_b0``, ``u_samp_b1``
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 784.48 x 191.34
      - R0
      - sample channel
-     - (420.16, 733.12), (1,284.64, 733.12)
+     - (420.16, 733.12), (2,165.92, 733.12)
    * - ``u_chest0``, ``u_chest1``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 784.48 x 118.78
      - R0
      - central band
-     - (420.16, 1,788.84), (1,284.64, 1,788.84)
+     - (420.16, 1,826.64), (2,165.92, 1,826.64)
    * - ``u_spec0``, ``u_spec1``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 784.48 x 118.78
      - MX
      - FFT channel
-     - (420.16, 1,987.62), (1,284.64, 1,987.62)
+     - (420.16, 2,025.42), (2,165.92, 2,025.42)
    * - ``u_work0``, ``u_work1``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 784.48 x 118.78
      - R0
      - FFT channel
-     - (420.16, 2,226.40), (1,284.64, 2,226.40)
+     - (420.16, 2,264.20), (2,165.92, 2,264.20)
    * - ``u_llr``
      - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
      - 402.61 x 219.77
      - R0
      - decoder, south of it
-     - (2,500.27, 1,246.77)
+     - (2,547.79, 1,265.67)
 
-Both stacks start at the west halo, so their channels open towards the ADC
-pads and the east column stays free for the decoder, sequencer and output
-interface. The south stack is ``u_samp_a*`` (pins north), a 120 um sample
+Each stack has a west column at the west halo and an east column at the east
+halo. The macros block Metal1 to Metal4, so the 961 um between the columns
+is the vertical routing channel from the central band to the sample and FFT
+channels, and the logic of those channels spreads into it. With both stacks
+at the west halo the first global route found no vertical capacity over the
+north stack (runs/back_end_1.rst), and with the columns split it converged
+with no overflow (runs/back_end_2.rst). The south stack is ``u_samp_a*`` (pins north), a 120 um sample
 channel, then ``u_samp_b*`` (pins south). The channel holds the sample write
 path and the front end's read registers, and both macro pairs face it. The
 north stack is ``u_work*`` (pins south), a 120 um FFT channel holding the
@@ -210,16 +214,14 @@ is centred on the central band at the east halo.
 
 The plan puts the SPI port under the north pads and the TAP and BIST
 controller over the south pads. The flow sets no region for any unit, so
-global placement decides. In run ``ci`` the named cells of ``u_spi`` lie
-around (1,985, 1,224) um, those of ``u_tap`` around (2,126, 728) um and
-those of ``u_mbist`` around (2,239, 1,065) um, all in the central band or
-the east column.
+global placement decides, and it puts them in the central band or the middle
+channel.
 
 .. list-table::
    :header-rows: 1
 
    * - Space
-     - Size, run ``ci``
+     - Size, run ``b6``
      - Reason
    * - Macro halo (``MACRO_PLACE_HALO``)
      - 40 um
@@ -233,18 +235,18 @@ the east column.
      - Two facing pin edges with their input and read registers, which sit
        at the macro pins with no logic in between.
    * - Central band
-     - 864.38 um high
-     - Front end, combiner, mapper and demapper.
-   * - East column
-     - 873.76 um wide
-     - Decoder, sequencer, output interface and ``u_llr``.
+     - 902.18 um high
+     - Front end, combiner, mapper, demapper, decoder and sequencer.
+   * - Middle channel between the columns
+     - 961.28 um wide
+     - Vertical routes past the macros, and the logic of the channels.
 
 Rows and keep-outs
 ------------------
 
-The core has 530 rows of 5,339 sites (``CoreSite``, 0.48 x 3.78 um) in run
-``ci``. ``flow/rows.tcl`` cuts the rows ``MACRO_KEEPOUT`` = 10 um short of
-every macro, which leaves 1,048 row segments, and puts a placement blockage
+The core has 540 rows of 5,438 sites (``CoreSite``, 0.48 x 3.78 um) in run
+``b6``. ``flow/rows.tcl`` cuts the rows ``MACRO_KEEPOUT`` = 10 um short of
+every macro, which leaves 1,058 row segments, and puts a placement blockage
 over the same ring so that global placement stays out of it too. The 10 um
 keep-out is room to reach the pins on the macro edge. Each 120 um channel
 thus has 100 um of rows. The kit needs no tap cells.
@@ -253,9 +255,10 @@ The SRAM abstracts carry no antenna values, so the antenna check cannot see a
 long wire into a macro pin. Before global routing ``flow/macro_diodes.tcl``
 places a diode (``sg13g2_antennanp``) just outside the keep-out
 beside every macro input pin, and one beside every gate that a macro drives.
-Before detailed routing ``flow/fill.tcl`` fills the rows with
+After detailed routing and its antenna repair the flow fills the rows with
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because the kit's decap cells
-break rule M1.b.
+break rule M1.b. Fill ahead of the router left the antenna repair no free
+sites (DPL-0036).
 
 Routing layers and tracks
 -------------------------
@@ -318,16 +321,22 @@ clock pins before the tree is built, so that the builder balances the
 registers alone. ``flow/cts_post.tcl`` then gives each macro a buffer
 (``sg13g2_buf_8``) of its own, placed at the mean position of the registers
 on the macro's pins, and hangs it on the tree net whose slow-corner arrival
-lies ``MACRO_CLOCK_ADVANCE`` = 1.0 ns plus the buffer's delay (0.25 ns,
+lies ``MACRO_CLOCK_ADVANCE`` = 1.0 ns plus the buffer's delay (0.45 ns,
 estimate) ahead of the mean arrival at those registers. A net that already
 drives eight pins is never chosen, and a near net wins over a far one by
 0.5 ns per mm. The script prints the advance that it reaches for each macro,
 and setup and hold repair follow on the built tree with a hold margin of
-0.1 ns. The first clock tree run reached an advance of 0.66 to 1.05 ns at
-the slow corner (runs/back_end_1.rst), short of 1 ns because the buffer's
-delay is nearer 0.45 ns than the 0.25 ns estimate. The advance must be
-measured at every corner on the routed design, and the hold cells that remain
-count against the 8% limit.
+0.1 ns. ``scripts/check_final.py`` measures the advance on the routed
+design with its extracted parasitics. In run ``b6`` it is 0.79 to 1.26 ns at
+the slow corner and 0.33 to 0.59 ns at the fast corner, and the hold cells
+of the whole design take 2.56% of the cell area (limit 8%).
+
+The flow repairs hold with both corners loaded, where the divided clock takes
+the slow latency up to its divider at the fast corner as well. The flow's
+constraints therefore leave hold from ``clk`` into ``clk_div4`` alone, and
+``flow/hold_fast.tcl`` repairs hold after the tree with the fast corner
+alone, in the func, capture and shift modes one session each. In run ``b6``
+it inserted 59 delay cells in func and 3 in capture.
 
 Scan
 ----
@@ -351,11 +360,14 @@ placement allows.
 A chain that passes between the core, ADC and output trees gets a lockup
 latch (``sg13g2_dllrq_1``, reset tied off) clocked by the launching flop's
 clock, transparent while that clock is low. A chain never ends on the first
-stage of a synchronizer. The stitch writes each chain in order to
+stage of a synchronizer, and such a stage never stands before a lockup
+latch, since it may feed only its second stage. The stitch writes each chain in order to
 ``results/scan/chain<k>.txt`` and the test pin map to
 ``results/scan/pins.txt``. ``scripts/check_floorplan.py`` traces the chains
 back from the scan outputs and checks the balance and the lockup latches.
 
-The CI run of commit 6cfb933 stitched six chains of 1,614 to 1,615 flops,
-so a load takes about 65 us at the 25 MHz shift clock. The first back-end
-run placed 54 lockup latches (runs/back_end_1.rst).
+Run ``b6`` stitched six chains of 1,628 to 1,629 flops (9,770 in all) with
+40 lockup latches (28, 8, 4, 0, 0 and 0), so a load takes about 65 us at the
+25 MHz shift clock. ``scripts/check_final.py`` traces them again on the
+routed database, and ``scripts/scan_sim.py`` shifts through every chain on
+the final netlist.
