@@ -75,13 +75,15 @@ contract was written. "Covered by" names the test or run that shows the fix.
      - serious
      - A bypass mux in each reset synchronizer passes ``rst_n`` in test
        mode, and ``rst_n`` is held high in shift and capture.
-     - scan shift simulation; signoff crossings in every mode
+     - ``scripts/scan_sim.py`` on the final netlist; signoff crossings in
+       every mode
    * - R9
      - The test-control register is reset only by ``trst_n``, which boards
        leave high, so test mode can come up at power-up.
      - serious
      - ``rst_n`` also clears the test-control register.
-     - bench run ``tap``; four-state simulation after ``rst_n`` alone
+     - bench run ``tap``; ``scripts/reset_xsim.py`` (Icarus, four-state) on
+       the final netlist
    * - R10
      - A live test mode in the jtag mode puts the output registers behind a
        live clock mux, which the crossing check treats as a separate domain.
@@ -108,7 +110,8 @@ contract was written. "Covered by" names the test or run that shows the fix.
      - serious
      - The clock tree taps the macro clock pins about 1 ns ahead of the
        registers around them.
-     - signoff hold in every mode; hold-buffer area script
+     - signoff hold in every mode; ``scripts/check_final.py`` (macro clock
+       advance, hold-buffer area)
    * - R14
      - The limits file sets ``cells = 62000`` against the planned 31,000.
      - minor
