@@ -10,6 +10,7 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
 
 # Outside the shift mode the adc bus reaches the core clock only at the scan data pins of the chain
 # heads on adc_data[5:0], which scan_en held low deselects. The flop's setup arc from its scan data
-# pin does not follow scan_en, so these paths are cut here.
-set_false_path -from [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5]}] \
-  -to [get_clocks clk]
+# pin does not follow scan_en, so these paths get one adc word period instead of the frame's bound,
+# which keeps them bounded as a crossing.
+set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5]}]
+set_max_delay -ignore_clock_latency 130.208 -from $scan_inputs -to [get_clocks clk]

@@ -78,3 +78,48 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 
      - 
      - README (checks all passed)
+   * - b3
+     - a9f7011 with the split macro columns
+     - clock tree, global route
+     - -1.06 (after the tree)
+     - -35
+     -
+     - 0
+     -
+     -
+     - back_end_2.rst
+   * - b4
+     - 55d36b3
+     - detailed route, stopped by DPL-0036 in the antenna repair
+     - -0.83 (global route estimate)
+     - -33.4
+     - +0.10 (flow's view)
+     - 0
+     - 26 antenna violations left
+     -
+     - back_end_3.rst
+   * - b5
+     - d3fd43a
+     - clock tree (stopped for b6)
+     - +0.13 (flow's view)
+     - 0
+     - +0.10 (flow's view)
+     -
+     -
+     -
+     - back_end_3.rst
+   * - b6
+     - RTL e842952, flow 0ece6a8
+     - final GDS with seal ring
+     - -1.04 (extracted, slow, func)
+     - -41.2
+     - -0.12 (extracted, fast, func, output pins)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 1,546,874 cells (52.5%)
+     - back_end_3.rst, signoff.rst
+
+Pictures: ``placed.png`` and ``routed.png`` are drawn by
+``scripts/layout_png.py`` from the database. ``routed_wires.png`` is the
+flow's final routing picture of run ``b6`` (``reports/final_routing.webp.png``)
+reduced with ``convert -resize 600x -colors 64``.

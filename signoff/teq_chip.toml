@@ -100,3 +100,9 @@ reason = "lockup latches hold each chain across a change of clock tree while shi
 hold = { scan_en = 0, "u_core.u_scan_mux0/S" = 0, "u_core.u_scan_mux1/S" = 0, "u_core.u_scan_mux2/S" = 0, "u_core.u_scan_mux3/S" = 0, "u_core.u_scan_mux4/S" = 0, "u_core.u_scan_mux5/S" = 0 }
 stage = "layout"
 reason = "scan flops, their stitching into the scan output buffers and the lockup latches are added after synthesis; functional mode holds scan_en low and the scan output muxes on the functional outputs"
+
+# board load on the output pads: 10 pF lies above the pads' Liberty limits (2.1 to 6.5 pF, 1.2 to 2.5 ns),
+# and within their tables, which reach 30 pF
+[[timing.macro_pin]]
+name = ["u_pad_out_clk/pad", "u_pad_out_data0/pad", "u_pad_out_data1/pad", "u_pad_out_data2/pad", "u_pad_out_data3/pad", "u_pad_out_valid/pad", "u_pad_out_start/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
+reason = "the 10 pF board load of the interface specification lies above the output pads' Liberty limits; their delay tables reach 30 pF"
