@@ -231,14 +231,18 @@ def main():
     core_area = width * height
     utilization = 100.0 * (cell_area + macro_area) / core_area
 
-    # CELL_AREA_GROWTH allows for scan already, so the growth applies to the cells as synthesized.
+    # CELL_AREA_GROWTH allows for scan and repair already, so the growth applies to the cells as
+    # synthesized, counted as the floorplan counts them: without buffers, which timing-driven placement
+    # inserts and the growth covers.
     synthesized_area = cell_area
     if not args.final:
         for inst in insts:
             master = inst.getMaster()
             name = master.getName()
             plain = db.findMaster(name.replace("sg13g2_sdf", "sg13g2_df")) if name.startswith("sg13g2_sdf") else None
-            if plain is not None:
+            if name.startswith("sg13g2_buf_"):
+                synthesized_area -= master.getWidth() * master.getHeight() / dbu / dbu
+            elif plain is not None:
                 synthesized_area -= (master.getWidth() - plain.getWidth()) * master.getHeight() / dbu / dbu
             elif inst.getName().startswith("scan_lockup_"):
                 synthesized_area -= master.getWidth() * master.getHeight() / dbu / dbu
