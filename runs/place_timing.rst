@@ -92,3 +92,24 @@ Commands: ``make place BUILD=build/h_timing/<build> NUM_CORES=4``, then an
 OpenROAD session reading the slow Liberty files, ``constraints/func.sdc``,
 the platform's RC settings, ``estimate_parasitics -placement``, and the trial
 repair. The bench passed on the final RTL (12 runs, latency 46,221 cycles).
+
+Placement of run ``b6``
+-----------------------
+
+With the FFT operand register and the registered port selects (RTL
+e842952), timing-driven global placement and the flow's own repair at
+placement (no trial repair), the placed database ``3_place.odb`` of run
+``b6`` was read in an OpenROAD session of its own: slow Liberty files,
+``constraints/func.sdc`` with ideal clocks, the platform's RC settings and
+``estimate_parasitics -placement``.
+
+.. code-block:: text
+
+   worst slack max -0.20
+   tns max -0.58
+   u_core.u_demap.level[0][50]$_DFFE_PP_/D      -0.20
+   u_core.u_mmse.u_front.rotated[23]$_DFFE_PP_/D -0.11
+
+The worst slack is within the stage target of -0.43 ns. The FFT multiply
+no longer appears among the failing endpoints; the six left are the
+demapper's level register and the combiner's rotation.
