@@ -10,9 +10,11 @@ changed at integration.
 Hand-off
 --------
 
-The views are built by ``make final`` into ``build/teq_chip/results`` from
-a clean checkout with the installed tools. ``make signoff`` builds them and
-then runs the sign-off.
+``make handoff`` builds the views from a clean checkout with the installed
+tools into ``build/teq_chip/handoff`` (``scripts/handoff.sh``), with
+``MANIFEST.txt`` listing each file and its size. ``make signoff`` builds the
+same layout and runs the sign-off and the project's checks. The state below
+is that of run ``b6`` (runs/signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -20,41 +22,40 @@ then runs the sign-off.
    * - View
      - File
      - Made by
-     - State
-   * - GDS with fill and seal ring
-     - ``6_final.gds``
-     - the flow's finish stage, metal fill from the kit's ``fill.json``
-     - Not built yet. The flow adds no seal ring yet.
+   * - GDS with metal fill and seal ring
+     - ``teq_chip.gds``
+     - the flow's finish stage (metal fill from the kit's ``fill.json``),
+       with the kit's seal ring PCell merged
    * - Gate netlist
-     - ``6_final.v``
-     - finish stage
-     - not built yet
-   * - Parasitics
-     - ``6_final.spef``
-     - finish stage, OpenRCX with the kit's rules
-     - not built yet
+     - ``teq_chip.v``
+     - OpenROAD, from the final database
+   * - Parasitics per corner
+     - ``teq_chip_slow.spef``, ``teq_chip_typ.spef``, ``teq_chip_fast.spef``
+     - OpenRCX with the kit's rules, which hold one RC set, so the three
+       files are equal
+   * - LEF abstract and Liberty per corner
+     - ``teq_chip.lef``, ``teq_chip_slow.lib``, ``teq_chip_typ.lib``,
+       ``teq_chip_fast.lib``
+     - OpenROAD, one session per corner
    * - Constraints
      - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
        ``mbist.sdc``, ``jtag.sdc`` and the files they source
      - by hand, one file per mode
-     - in place
-   * - LEF abstract and Liberty per corner
-     - ``teq_chip.lef``, ``teq_chip_slow.lib``, ``teq_chip_fast.lib``
-     - the flow's ``generate_abstract`` step
-     - The Makefile has no target for them yet.
    * - Scan chain definitions and test pin map
-     - ``scan/chain0.txt`` to ``chain5.txt``, ``scan/pins.txt``
+     - ``scan/chain0.txt`` to ``chain5.txt``, ``test_pins.txt``
      - ``flow/scan_stitch.tcl`` after global placement
-     - No run has stitched the chains yet.
    * - TAP instruction table
      - the TAP section of the interface specification
      - by hand
-     - in place
    * - Scan shift and memory BIST simulation on the final netlist
-     - pass and fail logs
-     - a scan shift simulation (not written yet) and the bench's ``tap`` run
-     - Not run on a netlist yet. The BIST pass and forced fail run on the
-       RTL.
+     - ``BUILD/netsim/scan_shift``, ``BUILD/netsim/mbist``
+     - ``scripts/scan_sim.py``, ``scripts/mbist_sim.py``
+
+The Liberty views give the output bus (``out_data``, ``out_valid``,
+``out_start``), which is launched by the internal ``clk_div4``, and
+``scan_en`` no timing arcs, and they relate ``out_clk`` to itself. The
+output bus must be timed at integration with the SDC files, against
+``out_clk``.
 
 Note that ``6_final.sdc`` is the implementation flow's own constraint file
 (``constraints/flow.sdc``), which times the functional clocks with the test
@@ -187,25 +188,18 @@ shifting.
 Open items
 ----------
 
-The design is not signed off. No run has gone past placement, so there is no
-routed layout, GDS, extracted timing, measured power or static drop, no
-stitched scan chain, no measured macro clock advance and no netlist
-simulation. The figures in the floorplan and power grid specifications come
-from placement and are marked where they are estimates. The README's status
-table gives the state of every target and the latest measured figure, and
-the pending list in ``signoff/pending`` holds each target that sign-off
-still misses, with its figure. Those two are kept current, so they, and not this document, hold the
-figures at hand-off.
+The design is not signed off. The README's status table gives the state
+of every target with its latest measured figure, and ``signoff/pending``
+holds each item that sign-off still misses, with its figure. Those two are
+kept current, so they, and not this document, hold the figures at hand-off.
 
 These points are known now and must be settled before hand-off:
 
-* The GDS carries no seal ring, and the Makefile builds no LEF or Liberty
-  view.
-* ``constraints/common.sdc`` gives every input a 1 ns transition, while the
-  interface specification asks for 2 ns on every input other than the
-  clocks. The board conditions of the interface specification are the
-  requirement.
-* No project script yet measures TopMetal2 spacing (rule TM2.bR) or hold
-  buffer area, and no scan shift simulation exists yet.
+* Setup in the functional modes, output hold at the fast corner, the
+  capture-mode outputs, slew limits and clock-pin slew are open
+  (``signoff/pending``).
+* The kit's DRC deck for TM2.bR passes a case with two wide TopMetal2 lines
+  4 um apart, which ``scripts/check_tm2.py`` fails, so the project's check
+  is the one to trust for that rule.
 * The IDCODE manufacturer field is 0 and is assigned at integration, as the
   interface specification states.
