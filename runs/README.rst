@@ -119,6 +119,10 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 1,546,874 cells (52.5%)
      - back_end_3.rst, signoff.rst
 
+``signoff.csv`` holds the main figures of the sign-off command, written by
+``signoff run signoff/teq_chip.toml --only size,placement,routing,power,ir,slack,clocks --record``
+on run ``b6``.
+
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database. ``routed_wires.png`` is the
 flow's final routing picture of run ``b6`` (``reports/final_routing.webp.png``)
