@@ -162,7 +162,9 @@ at least 20 ns before the next rising edge of ``clk`` and ``adc_clk``.
 While shifting, ``clk`` and ``adc_clk`` run in phase at 25 MHz. The tester
 changes the scan inputs ``adc_data[5:0]`` between 5 ns and 10 ns after a
 rising edge, and strobes the scan outputs before the next rising edge. The
-outputs change at most 10 ns after the edge.
+outputs change at most 10 ns after the edge. After a capture pulse the first
+strobe comes before the first shift edge, at least one shift period (40 ns)
+after the capture edge.
 
 Board conditions
 ~~~~~~~~~~~~~~~~
@@ -854,7 +856,8 @@ BIST controller (``mbist_top``)
    * - ``bist_samp_a0`` to ``bist_llr_b``
      - out
      - twelve BIST requests (``sram_req_t``). The 64-bit macros share one
-       request per size group. Data and mask bits are all equal.
+       request per size group. The data bits are all equal, and the mask
+       bits are tied high.
    * - ``samp_a0_rdata`` to ``work1_rdata``, ``llr_a_rdata``,
        ``llr_b_rdata``
      - in

@@ -249,19 +249,21 @@ module mbist_top (
   assign req_first.wen = wen_q;
   assign req_first.addr = req_addr_q;
   assign req_first.din = {64{data_q}};
-  assign req_first.bm = {64{wen_q}};
+  // Every BIST write covers the whole word and reads ignore the mask, so the mask pins are tied high
+  // instead of following wen_q, which had to reach all eleven macros within one cycle.
+  assign req_first.bm = '1;
 
   assign req_low.men = men_low_q;
   assign req_low.wen = wen_q;
   assign req_low.addr = req_addr_q;
   assign req_low.din = {64{data_q}};
-  assign req_low.bm = {64{wen_q}};
+  assign req_low.bm = '1;
 
   assign req_second.men = men_second_q;
   assign req_second.wen = wen_q;
   assign req_second.addr = req_addr_q;
   assign req_second.din = {64{data_q}};
-  assign req_second.bm = {64{wen_q}};
+  assign req_second.bm = '1;
 
   assign bist_samp_a0 = req_first;
   assign bist_samp_a1 = req_first;
