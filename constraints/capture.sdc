@@ -10,11 +10,13 @@ set_case_analysis 1 [get_pins {u_core.u_tap.test_mode*/Q}]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 
-# The output pins carry the chain ends in test mode. The tester strobes them only while shifting, so
-# here they are merely held to one capture period.
+# The output pins carry the chain ends in test mode. The tester strobes them before the first shift
+# edge after the single capture pulse, one shift period (40 ns) after it at the earliest, so they are
+# bounded by that period rather than timed against the core clock. The strobe before them comes ahead
+# of the capture edge, so they have no hold check.
 set output_bus [get_ports {out_data[*] out_valid out_start}]
-set_output_delay -clock clk -max 0.0 $output_bus
-set_output_delay -clock clk -min 0.0 $output_bus
+set_max_delay 40.0 -to $output_bus
+set_false_path -hold -to $output_bus
 
 source constraints/adc.sdc
 source constraints/tap.sdc

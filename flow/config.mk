@@ -29,6 +29,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 # Booth multipliers and carry-save adder trees: with the default array multipliers and chained adders
 # the FFT butterfly and several sums keep 7 to 8 ns of logic between flops at the slow corner.
 export SYNTH_ARGS = -booth -arith_tree
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan: the core is sized from the netlist in floorplan.tcl
@@ -79,6 +80,9 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing
+# The routed repair (eco_timing.tcl) reads OpenRCX's nominal wires, and sign-off's slow corner takes
+# the maximum RC, about 12% more, so setup is repaired to a margin.
+export ECO_SETUP_MARGIN = 0.15
 # Diodes guard the macro pins, whose abstracts carry no antenna values, before global routing. Fill goes
 # in after detailed routing, so that the antenna repair behind the router still finds free sites, and
 # without decap cells, which break M1.b.

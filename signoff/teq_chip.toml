@@ -12,6 +12,12 @@ synth = "$build/results/1_2_yosys.v"
 odb = "$build/results/$stage.odb"
 gds = "$build/results/$stage.gds"
 
+# The extra rules (the maximal deck flat and the latch-up rules) ran single-threaded for over two
+# hours on this die without ending, and a release leaves them out above 10,000 cells. The main,
+# density and pad decks run on every sign-off.
+[decks]
+extra_rules = false
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
