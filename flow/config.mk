@@ -80,9 +80,8 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing
-# The routed repair (eco_timing.tcl) reads OpenRCX's nominal wires, and sign-off's slow corner takes
-# the maximum RC, about 12% more, so setup is repaired to a margin.
-export ECO_SETUP_MARGIN = 0.15
+# setup margin of the routed repair (eco_timing.tcl)
+export ECO_SETUP_MARGIN = 0.1
 # Diodes guard the macro pins, whose abstracts carry no antenna values, before global routing. Fill goes
 # in after detailed routing, so that the antenna repair behind the router still finds free sites, and
 # without decap cells, which break M1.b.

@@ -12,9 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
-# extraction
+# The kit's extraction rules at maximum RC, 12% over nominal, as the slow corner is signed off.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $rules
+adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(OBJECTS_DIR)/5_2_eco_before.spef
 read_spef $::env(OBJECTS_DIR)/5_2_eco_before.spef
 puts "eco: before"
@@ -40,8 +42,32 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [connections $net]
 }
 
-# repair
 global_route -start_incremental
+
+# A register left on an upper net of the tree, far from its driver, sees a slow clock edge (433 ps at
+# the typical corner in run b7). It gets a buffer of its own beside it.
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match sg13g2_dll* [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 200 * $dbu} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [list [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_clock_$count
+      incr count
+    }
+  }
+}
+puts "eco: $count clock pins given a buffer"
+
+# repair
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100 -verbose
 
@@ -83,6 +109,18 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+# The router cannot read back its own access to the macro and pad pins that lie off the track grid
+# (DRT-1010, non-orthogonal wire), so every net on such a pin is routed again too.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      dict set dirty [$net getName] $net
+      break
+    }
+  }
+}
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -101,7 +139,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $rules
+adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(OBJECTS_DIR)/5_2_eco_after.spef
 read_spef $::env(OBJECTS_DIR)/5_2_eco_after.spef
 puts "eco: after"
