@@ -59,8 +59,15 @@ foreach net [$block getNets] {
     if {![string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match sg13g2_dll* [[$inst getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 200 * $dbu} {
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [list [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_clock_$count
+      set pin_name [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+      set load {}
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[string map {\\ {}} [get_full_name $pin]] eq $pin_name} {
+          set load $pin
+        }
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $load \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_clock
       incr count
     }
   }
