@@ -48,17 +48,8 @@ $(BUILD)/logs/4_2_hold.done: $(RESULTS)/4_1_cts.odb
 	done
 	touch $@
 
-# Setup and slew are repaired once more on the routed database, before fill, and the database
-# before that repair is kept beside it.
 route: cts
-	$(ORFS) $(RESULTS)/5_2_route.odb
-	$(MAKE) --no-print-directory $(BUILD)/logs/5_2_eco.done
 	$(ORFS) route
-
-$(BUILD)/logs/5_2_eco.done: $(RESULTS)/5_2_route.odb
-	cp $< $(RESULTS)/5_2_route_unrepaired.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_eco CORNERS=slow
-	touch $@
 
 # The kit's seal ring, sized to the die, is merged into the final GDS. Its PCell takes w along y and
 # l along x.

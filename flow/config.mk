@@ -80,11 +80,9 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing
-# setup margin of the routed repair (eco_timing.tcl)
-export ECO_SETUP_MARGIN = 0.1
 # Diodes guard the macro pins, whose abstracts carry no antenna values, before global routing. Fill goes
 # in after detailed routing, so that the antenna repair behind the router still finds free sites, and
 # without decap cells, which break M1.b.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/macro_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_pre.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -101,6 +101,37 @@ dict for {macro iterms} $pins_of {
   set ::macro_tap($macro) [list [$net getName] $registers $count]
 }
 
+# A register left on an upper net of the tree, far from its driver, sees a slow clock edge (433 ps at
+# the typical corner in run b7). It gets a buffer of its own beside it.
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*df* $master] && ![string match sg13g2_dll* $master]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 200 * $dbu} continue
+
+    # the timer names the pin without the netlist's escapes
+    set pin_name [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+    set load {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[string map {\\ {}} [get_full_name $pin]] eq $pin_name} {
+        set load $pin
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $load \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_pin_buffer
+    incr count
+  }
+}
+puts "cts: $count register clock pins given a buffer"
+
 # advance measured on the new taps, once the buffers are legal
 global_connect
 detailed_placement
