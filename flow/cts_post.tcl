@@ -103,6 +103,7 @@ dict for {macro iterms} $pins_of {
 
 # A register left on an upper net of the tree, far from its driver, sees a slow clock edge (433 ps at
 # the typical corner in run b7). It gets a buffer of its own beside it.
+estimate_parasitics -placement
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
