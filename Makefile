@@ -63,6 +63,15 @@ $(SEAL): $(RESULTS)/2_floorplan.odb
 
 final: route $(SEAL)
 	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
+	$(MAKE) --no-print-directory $(BUILD)/logs/6_fill.done
+
+# The flow's own fill leaves Activ, GatPoly and Metal1 to Metal5 under the kit's density minimums, so
+# density fill goes into the final GDS, and the GDS before it is kept beside it.
+$(BUILD)/logs/6_fill.done: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final_unfilled.gds
+	klayout -b -r flow/fill_density.py -rd input=$(RESULTS)/6_final_unfilled.gds -rd topcell=teq_chip \
+	  -rd output=$(RESULTS)/6_final.gds -rd threads=4
+	touch $@
 
 # The installed sign-off command, then the project's own checks of what it does not measure. Every
 # check runs, and the target fails if any of them failed.
