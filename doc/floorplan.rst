@@ -14,7 +14,10 @@ the output pads. The power grid is described in the power grid specification.
 Figures in this document come from run ``b6``, the flow to the final GDS
 with the RTL and flow scripts of commit 0ece6a8 (see runs/back_end_3.rst), unless
 another run is named. A figure without a run is a derivation from the ones
-that are named.
+that are named. Since run ``b9`` synthesis keeps every RTL register, which
+adds 5.8% of cell area, and the same derivation gives a core of
+2,652.00 x 2,075.22 um (aspect ratio 1.278, utilization 52.4%, see
+runs/back_end_4.rst). The floorplan is otherwise unchanged.
 
 Die and core size
 -----------------

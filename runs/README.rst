@@ -118,12 +118,43 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 0 router violations, 0 antenna violations
      - 1,546,874 cells (52.5%)
      - back_end_3.rst, signoff.rst
+   * - b7
+     - RTL e842952, flow bfb40d3
+     - final GDS, repeat of ``b6``
+     - -1.53 (sign-off)
+     - -90.7
+     - -0.13 (sign-off, output pins)
+     - 0
+     - 0 router violations
+     - as ``b6``
+     - back_end_4.rst
+   * - b8
+     - ee263a1
+     - final GDS, BIST mask pins tied
+     - -3.53 (sign-off, 2 endpoints)
+     - -3.7
+     - -0.19 (sign-off, output pins)
+     - 0
+     - 0 router violations
+     - 
+     - back_end_4.rst
+   * - b9
+     - 7639535, fill 6a93c03
+     - final GDS with density fill
+     - -0.16 (extracted, nominal RC, one scan hop)
+     - -0.16
+     - -0.39 (extracted, fast, func)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 1,637,863 (52.4%)
+     - back_end_4.rst, signoff.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command, written by
-``signoff run signoff/teq_chip.toml --only size,placement,routing,power,ir,slack,clocks --record``
-on run ``b6``.
+``signoff run signoff/teq_chip.toml --record`` options as given in
+``signoff.rst``, on run ``b9``.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
-``scripts/layout_png.py`` from the database. ``routed_wires.png`` is the
-flow's final routing picture of run ``b6`` (``reports/final_routing.webp.png``)
+``scripts/layout_png.py`` from the database (``routed.png`` from run
+``b9``). ``routed_wires.png`` is the flow's final routing picture of run
+``b9`` (``reports/final_routing.webp.png``)
 reduced with ``convert -resize 600x -colors 64``.

@@ -90,3 +90,66 @@ The output hold path has no delay cell, because the fast hold stage saw
 more than 0.4 ns of slack on it with placement parasitics. The pad's
 falling output is 0.46 ns faster than the rising ``out_clk``, which the
 estimate does not separate.
+
+Run ``b9`` (7639535, density fill 6a93c03)
+------------------------------------------
+
+Run ``b9`` took every change above. Synthesis gave 80,577 cells without
+ABC buffers (``b8``: 78,140), and the floorplan script sized the core to
+2,652.00 x 2,075.22 um. The tree step buffered 28 register clock pins that
+sat more than 200 um from their tree buffer. Global routing had no
+overflow, and its setup-only repair ended at +0.001 ns in the flow's view.
+Detailed routing ended with 0 violations. The router's antenna repair ran
+all five rounds, its own count ending at one net, and the final
+``check_antennas`` found 0 pin and 0 net violations. From the tree to the
+final GDS the flow took 78 minutes, and the density fill
+of the final GDS 3 min 28 s.
+
+.. code-block:: text
+
+   fill: Activ 1.207 mm2, GatPoly 1.324 mm2, Metal1 1.659, Metal2 2.598,
+         Metal3 1.895, Metal4 2.614, Metal5 2.772 mm2
+
+Timing read in OpenROAD sessions of their own with the flow's extracted
+parasitics (``6_final.spef``, nominal RC), func mode, one corner each:
+
+.. code-block:: text
+
+   slow  worst slack max -0.16   scan_lockup_1_12/Q to u_adc.u_capture.hold_data[*]/SCD, 1 endpoint
+   fast  worst slack min -0.39   u_work0.addr_q[0]/D
+         out_data[2] -0.15, out_data[3] -0.15, out_data[1] -0.12, out_valid -0.12, out_data[0] -0.06
+   typ   worst slack min -0.35   u_work0.addr_q[0]/D; register clock pins over 150 ps: 0
+
+Setup now misses at one scan hop alone, which the func constraints time at
+the core period. Hold got worse. Without the repair after global routing,
+the registers in front of ``u_work0`` miss by up to 0.39 ns at the fast
+corner, which the fast hold stage did not see with placement wires. The core
+clock's insertion at the slow corner now spreads from 1.76 to 3.59 ns
+(``b6``: 1.76 to 3.18 ns), and the buffers at far clock pins add to the late
+end. Which of the two causes governs the new hold misses was not measured.
+
+Project checks on ``b9`` (``scripts/check_final.py``,
+``scripts/check_tm2.py``):
+
+.. code-block:: text
+
+   UTILIZATION: PASS 52.4% (53 +- 2%)
+   CORE_ASPECT: PASS 1.278 (1.3 at most)
+   SCAN_BALANCE: PASS 1828 to 1829 flops, 0.05% (2% at most)
+   SCAN_TRACE: PASS 6 chains, 10970 of 10970 scan flops, 48 lockup latches
+   HOLD_BUFFERS: PASS 1623 cells, 26503 um2, 1.62% of cell area (under 8%)
+   TM2_SPACING: PASS 0 violations, worst 5.000 um
+
+The sign-off run on this database is recorded in ``signoff.rst``.
+
+Next steps
+----------
+
+* Hold after routing: bring back hold repair after global routing for
+  ``clk`` paths at the fast corner alone, or a routed hold repair, and keep
+  the far clock-pin buffers off hold-critical registers.
+* Routed repair: the routed setup repair reached -0.14 ns on ``b7`` in its
+  own view, and needs an incremental route that keeps the off-grid pin
+  access of untouched nets.
+* Output hold: launch the bus on a path matched to the ``out_clk`` pad, or
+  delay cells at the pad inputs, judged with routed parasitics.
