@@ -61,17 +61,17 @@ $(SEAL): $(RESULTS)/2_floorplan.odb
 	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$(cut -d' ' -f2 $@.size) -rd height=$$(cut -d' ' -f1 $@.size) -rd output=$(abspath $@)
 
+FILLED = $(RESULTS)/6_final_filled.gds
+
 final: route $(SEAL)
 	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
-	$(MAKE) --no-print-directory $(BUILD)/logs/6_fill.done
+	$(MAKE) --no-print-directory $(FILLED)
 
 # The flow's own fill leaves Activ, GatPoly and Metal1 to Metal5 under the kit's density minimums, so
-# density fill goes into the final GDS, and the GDS before it is kept beside it.
-$(BUILD)/logs/6_fill.done: $(RESULTS)/6_final.odb
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final_unfilled.gds
-	klayout -b -r flow/fill_density.py -rd input=$(RESULTS)/6_final_unfilled.gds -rd topcell=teq_chip \
-	  -rd output=$(RESULTS)/6_final.gds -rd threads=4
-	touch $@
+# density fill goes into a copy of the final GDS, which sign-off and the hand-off read. The flow
+# writes its GDS again whenever its finish step runs, so the fill follows that file.
+$(FILLED): $(RESULTS)/6_final.gds
+	klayout -b -r flow/fill_density.py -rd input=$< -rd topcell=teq_chip -rd output=$@ -rd threads=4
 
 # The installed sign-off command, then the project's own checks of what it does not measure. Every
 # check runs, and the target fails if any of them failed.
@@ -81,7 +81,7 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	openroad -python -exit -no_splash scripts/check_final.py $(BUILD) || status=1; \
-	$${PYTHON_EXE:-python3} scripts/check_tm2.py $(RESULTS)/6_final.gds || status=1; \
+	$${PYTHON_EXE:-python3} scripts/check_tm2.py $(FILLED) || status=1; \
 	python3 scripts/scan_sim.py $(BUILD) || status=1; \
 	python3 scripts/mbist_sim.py $(BUILD) || status=1; \
 	python3 scripts/reset_xsim.py $(BUILD) || status=1; \
@@ -89,7 +89,7 @@ signoff: final
 
 # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, scan chains and test pins
 handoff: final
-	scripts/handoff.sh $(BUILD) $(RESULTS)/6_final.gds
+	scripts/handoff.sh $(BUILD) $(FILLED)
 
 # every landing: bench, coverage and mutants, the flow through global placement with its gate, early sign-off, floorplan targets
 ci:

@@ -150,8 +150,8 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - back_end_4.rst, signoff.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command, written by
-``signoff run signoff/teq_chip.toml --record`` options as given in
-``signoff.rst``, on run ``b9``.
+``signoff run signoff/teq_chip.toml --only size,placement,routing,power,ir,slack,clocks --record``
+on run ``b9``.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from run

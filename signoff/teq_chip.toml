@@ -10,7 +10,8 @@ stage = "6_final"
 [files]
 synth = "$build/results/1_2_yosys.v"
 odb = "$build/results/$stage.odb"
-gds = "$build/results/$stage.gds"
+# the final GDS with density fill (Makefile)
+gds = "$build/results/6_final_filled.gds"
 
 # The extra rules (the maximal deck flat and the latch-up rules) ran single-threaded for over two
 # hours on this die without ending, and a release leaves them out above 10,000 cells. The main,
