@@ -1,6 +1,11 @@
 Runs
 ====
 
+RTL freeze: the RTL was frozen at commit e842952, the RTL of run ``b6``. It
+changed once since, at ee263a1, where the BIST mask pins were tied high on
+the routed timing report of run ``b7`` (back_end_4.rst), and is frozen at
+ee263a1.
+
 Each row is a run that decided something. Slack is setup slack in func at the
 slow corner (1.08 V, 125 C) with 5% derates and 260 ps uncertainty, from the
 flow's own timing with placement parasitics unless the record says otherwise.
