@@ -770,6 +770,10 @@ module teq_tb;
       stream_block(block);
     end
     stream_words(block_start[block_count], tail_words);
+
+    // three frames of random words ahead of the first sync, which the capture must not take
+    u_adc.running = 1'b1;
+    repeat (24) @(posedge adc_clk);
     u_adc.start(1'b1);
     u_adc.random_idle = 1'b0;
     set_deadline(stream_ns() + 3.0 * BLOCK_CYCLES * period_ns);

@@ -131,6 +131,9 @@ The items that fail stand in `signoff/pending`. In order of weight:
   changed with the BIST change of ee263a1; the survivors are in
   `seq_top` (a bit of the iteration age sum), `map_soft` (an LLR of -128),
   `adc_capture` (words before the first sync), `samp_top` (a request bit)
-  and the ADC toggle synchronizer. Each still needs a better test.
+  and the ADC toggle synchronizer. Each still needs a better test. The
+  decode runs now send three frames of random words ahead of the first
+  sync; the `adc_capture` mutant still survives them, since the frames it
+  lets through carry no sync and form no block.
 - A routed setup and slew repair (runs/back_end_4.rst) did not converge in
   the router and is not part of the flow.
