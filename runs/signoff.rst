@@ -95,7 +95,11 @@ flow's finish step again before the sign-off, and that step wrote
 followed the database's date, did not run again. The fill now goes into
 ``6_final_filled.gds``, made from ``6_final.gds`` whenever that changes,
 and ``files.gds`` names it. ``signoff run signoff/teq_chip.toml --only drc``
-on the filled GDS of the same build ended with DRCONLY.
+on the filled GDS of the same build (commit 631dc10) passed 3 of 3 items in
+34 minutes, with the extra rules left out and the 865 pad exit markers
+inside the black boxes not counted. The drc row was then taken out of
+``signoff/pending``. LVS passed in the complete run on the GDS without
+density fill and was not run again on the filled one.
 
 The record check compared with the figures of run ``b6``. They were
 recorded again from ``b9`` by ``signoff run signoff/teq_chip.toml --only

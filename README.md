@@ -25,8 +25,9 @@ ran the complete `signoff run signoff/teq_chip.toml` on it, which ended with
 clocks, power and the project's own checks pass. Open: setup at three scan
 hops (-0.24 ns), hold on the paths into one work macro's input registers
 (-0.38 ns at the fast corner), output hold against `out_clk` (-0.16 ns),
-electrical limits after routing, and the density rules, which the run
-judged on a GDS without its density fill (see below). Every failing item stands in
+and electrical limits after routing. The run failed drc because it read the
+GDS without its density fill; a drc run on the filled GDS of the same build
+passes (runs/signoff.rst). Every failing item stands in
 `signoff/pending` with its figure.
 
 RTL freeze: the RTL was frozen at commit e842952. It has changed once since,
@@ -53,7 +54,7 @@ failing test.
 | Memory BIST on the final netlist | pass and fail | clean run passes; a stuck bit fails its macro alone | `scripts/mbist_sim.py`, `b9` | met |
 | No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b9` | met |
 | RTL proof of the final netlist | every register | 7 of 7 items, every register and macro input | `b9` sign-off rtl | met |
-| Density and deck rules | no marker | the complete run read the GDS without density fill: AFil.g, GFil.g, M1.j to M5.j and 130 MxFil.h windows; DRCONLY | `b9` sign-off drc | open |
+| Density and deck rules | no marker | the complete run read the GDS without density fill and failed on AFil.g, GFil.g, M1.j to M5.j and 130 MxFil.h windows; `--only drc` on the filled GDS of the same build passes, 3 of 3 | `b9` sign-off drc, then `--only drc` at 631dc10 | met on the filled GDS |
 | Bench coverage | 90% of lines and branches | 277 of 277 items | `b9` sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b9` sign-off | met, survivors open |
 | Gate-level bench | every run on both netlists | 24 of 24 | `b9` sign-off | met |
@@ -82,6 +83,9 @@ reasons behind each open item and the next steps are in
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Running
+
+CI (`bash .ci/run` from a fresh clone with an empty HOME) passed at commit
+2f08258 in 16 min 10 s.
 
 The test command, which CI runs, is
 
@@ -137,3 +141,5 @@ The items that fail stand in `signoff/pending`. In order of weight:
   lets through carry no sync and form no block.
 - A routed setup and slew repair (runs/back_end_4.rst) did not converge in
   the router and is not part of the flow.
+- LVS passed on the GDS without density fill and has not been run on the
+  filled GDS, and no complete sign-off run has yet read the filled GDS.
