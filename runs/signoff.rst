@@ -7,10 +7,9 @@ signoff/teq_chip.toml -D build=<b9> --out <signoff_b9>`` in every mode at
 the slow, typical and fast corners, the main, density and pad decks
 included, followed by the project's own checks. The sign-off command took
 about 47 minutes and ended with ``SIGNOFF FAIL teq_chip (not signed off): 25 passed; failed: drc; open:
-slack, electrical, record``. The run was started from a work tree
-beside the repository, where ``../shared`` is absent, so ``lock`` printed
-N/A. ``signoff lock`` in the repository printed LOCK PASS on the same
-files.
+slack, electrical, record``. The run was started from a work tree beside the repository, where the
+locked limits' source is absent, so ``lock`` printed N/A. ``signoff lock``
+in the repository printed LOCK PASS on the same files.
 
 The extra deck rules (the maximal deck flat and the latch-up rules) were
 left out, as ``signoff/teq_chip.toml`` says. On run ``b6`` they ran for over

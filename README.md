@@ -21,14 +21,15 @@ and in the routing channel between the columns.
 The design is **not signed off**. The whole chip has been taken from RTL to a
 routed GDS with density fill and seal ring (run `b9`), and `make signoff`
 ran the complete `signoff run signoff/teq_chip.toml` on it, which ended with
-**SIGNOFF FAIL** (failed: drc; open: slack, electrical, record) (runs/signoff.rst). Function, logic proofs, crossings, layout,
+**SIGNOFF FAIL** (failed: drc; open: slack, electrical, record), see
+runs/signoff.rst. Function, logic proofs, crossings, layout,
 clocks, power and the project's own checks pass. Open: setup at three scan
 hops (-0.24 ns), hold on the paths into one work macro's input registers
 (-0.38 ns at the fast corner), output hold against `out_clk` (-0.16 ns),
 and electrical limits after routing. The run failed drc because it read the
 GDS without its density fill; a drc run on the filled GDS of the same build
-passes (runs/signoff.rst). Every failing item stands in
-`signoff/pending` with its figure.
+passes, and the record was written again from the run. Every item that
+still fails stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL was frozen at commit e842952. It has changed once since,
 at ee263a1, with a reason from the routed timing report of run `b7`: the
