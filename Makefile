@@ -70,7 +70,7 @@ final: route $(SEAL)
 # The flow's own fill leaves Activ, GatPoly and Metal1 to Metal5 under the kit's density minimums, so
 # density fill goes into a copy of the final GDS, which sign-off and the hand-off read. The flow
 # writes its GDS again whenever its finish step runs, so the fill follows that file.
-$(FILLED): $(RESULTS)/6_final.gds
+$(FILLED): $(RESULTS)/6_final.gds flow/fill_density.py
 	klayout -b -r flow/fill_density.py -rd input=$< -rd topcell=teq_chip -rd output=$@ -rd threads=4
 
 # The installed sign-off command, then the project's own checks of what it does not measure. Every

@@ -771,7 +771,7 @@ module teq_tb;
     end
     stream_words(block_start[block_count], tail_words);
 
-    // three frames of random words ahead of the first sync, which the capture must not take
+    // three frames of random words ahead of the first sync, which must form no block
     u_adc.running = 1'b1;
     repeat (24) @(posedge adc_clk);
     u_adc.start(1'b1);
