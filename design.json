@@ -41,6 +41,7 @@
     "rtl/mmse_front.sv",
     "rtl/mmse_seed.sv",
     "rtl/mmse_top.sv",
+    "rtl/out_port.sv",
     "rtl/out_stage.sv",
     "rtl/out_top.sv",
     "rtl/rst_sync.sv",

@@ -14,3 +14,10 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
 # which keeps them bounded as a crossing.
 set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5]}]
 set_max_delay -ignore_clock_latency 130.208 -from $scan_inputs -to [get_clocks clk]
+
+# No functional path runs from the core clock into the adc clock, whose registers read only the adc pins
+# and the adc reset. The paths that exist are chain hops from core-tree lockup latches into the scan data
+# pins of adc registers, which scan_en held low deselects here. They are bounded as a crossing, and the
+# shift mode times them with both trees in phase.
+set_max_delay -ignore_clock_latency 8.680 -from [get_clocks clk] -to [get_clocks adc_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks adc_clk]

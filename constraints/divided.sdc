@@ -9,3 +9,10 @@ create_generated_clock -name out_clk -master_clock clk_div4 -divide_by 1 \
 set output_bus [get_ports {out_data[*] out_valid out_start}]
 set_output_delay -clock out_clk -max 14.0 $output_bus
 set_output_delay -clock out_clk -min 0.0 $output_bus
+
+# The bus registers run on clk and take a nibble only on the core edge one cycle after out_clk rises
+# (port_update of the divider), so a nibble has three core periods to the next rising edge of out_clk
+# and one core period of hold after the edge before. The bench asserts that timing at the pins.
+set port_registers [get_cells {u_core.u_out.u_port.*}]
+set_multicycle_path -setup -start 3 -from $port_registers -to $output_bus
+set_multicycle_path -hold -start 2 -from $port_registers -to $output_bus

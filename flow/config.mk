@@ -78,11 +78,15 @@ export TEQ_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 export MACRO_CLOCK_ADVANCE = 1.0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Routed wires ran longer than the estimates: in run b9, 94 pins at the slow corner came out up to 1.53
+# times over the Liberty slew limit where the global-route estimate had them under it.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # routing and finishing
 # Diodes guard the macro pins, whose abstracts carry no antenna values, before global routing. Fill goes
 # in after detailed routing, so that the antenna repair behind the router still finds free sites, and
 # without decap cells, which break M1.b.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/macro_diodes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

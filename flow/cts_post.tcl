@@ -13,31 +13,154 @@ proc late_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
 # The ungated core clock tree below the clk pad: each net with its driver, arrival and load count.
-set root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
-set taps {}
-set queue [list $root]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set driver NULL
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-      continue
+proc clock_taps {root dbu} {
+  set taps {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
     }
-    incr loads
-    set inst [$iterm getInst]
-    set output [$inst findITerm X]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
-      lappend queue [$output getNet]
+    # the gates' own feeds are no taps
+    if {$driver eq "NULL" || [string match *_clock_buffer [[$driver getInst] getName]]} continue
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    lassign [$driver getAvgXY] found x y
+    lappend taps [list $net [late_arrival $name] $loads [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $taps
+}
+
+# register clock pins below a net, through clock buffers only
+proc register_arrivals {root} {
+  set arrivals {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[string match sg13g2_*df* $master]} {
+        lappend arrivals [late_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+      }
     }
   }
-  if {$driver eq "NULL"} continue
-  set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-  lassign [$driver getAvgXY] found x y
-  lappend taps [list $net [late_arrival $name] $loads [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return $arrivals
 }
+
+# nearest tap whose arrival, with a buffer and its wire, comes closest to the wanted arrival
+proc best_tap {taps x y wanted buffer_delay} {
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival loads tap_x tap_y
+    if {$loads >= 8} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set cost [expr {abs($arrival + $buffer_delay + 0.0003 * $distance - $wanted) + 0.0005 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+
+# The tree builder hangs the six unit clock gates on a short tree of their own and builds a small tree
+# behind each, so the gated registers arrived up to 1.3 ns ahead of the ungated ones at the slow corner
+# in run b9. Each gate is fed instead by a buffer beside it, hung on the ungated tree where the gated
+# registers' median arrival meets that of the ungated registers. Two more passes correct the estimate.
+set reference [median [register_arrivals $root]]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set buffer_delay 0.3
+foreach pass {1 2 3} {
+  set taps [clock_taps $root $dbu]
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set gated [register_arrivals [[$gate findITerm GCLK] getNet]]
+    if {![llength $gated]} continue
+    set error [expr {[median $gated] - $reference}]
+    if {abs($error) < 0.1} continue
+
+    set name [string map {. _} [$gate getName]]_clock
+    set buffer [$block findInst ${name}_buffer]
+    lassign [$gate getLocation] x y
+    if {$buffer eq "NULL"} {
+      set wanted [expr {[late_arrival [$gate getName]/CLK] - $error}]
+      set delay $buffer_delay
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+      set clock_net [odb::dbNet_create $block $name]
+      $clock_net setSigType CLOCK
+      $clock disconnect
+      $clock connect $clock_net
+      [$buffer findITerm X] connect $clock_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      set wanted [expr {[late_arrival [$buffer getName]/A] - $error}]
+      set delay 0.0
+      [$buffer findITerm A] disconnect
+    }
+    set tap [best_tap $taps [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $wanted $delay]
+    [$buffer findITerm A] connect [lindex $tap 0]
+    set index [lsearch -exact -index 0 $taps [lindex $tap 0]]
+    lset taps $index 2 [expr {[lindex $tap 2] + 1}]
+    puts [format "cts: pass %d gate %-28s gated median %.2f ns against %.2f ns, tap %s at %.2f ns" \
+      $pass [$gate getName] [median $gated] $reference [[lindex $tap 0] getName] [lindex $tap 1]]
+  }
+  estimate_parasitics -placement
+}
+
+# buffers of the gates' old tree that now drive nothing
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    if {[$output getSigType] ne "CLOCK" && ![string match clknet_* [$output getName]]} continue
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+estimate_parasitics -placement
+foreach gate $gates {
+  set gated [register_arrivals [[$gate findITerm GCLK] getNet]]
+  puts [format "cts: gate %-28s gated median %.2f ns, ungated median %.2f ns" \
+    [$gate getName] [median $gated] [median [register_arrivals $root]]]
+}
+set taps [clock_taps $root $dbu]
 
 # Each macro gets a buffer of its own next to the registers at its pins. The buffer hangs on the tree
 # net whose arrival lies MACRO_CLOCK_ADVANCE ahead of those registers, since the macro inputs hold

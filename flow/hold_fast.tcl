@@ -10,11 +10,6 @@ set mode $::env(HOLD_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 
-# Routing took 0.23 ns off the output hold of run b6 at the fast corner, which the placement estimate
-# does not see, so the output bus is repaired against a receiver hold of 0.3 ns.
-if {$mode eq "func"} {
-  set_output_delay -clock out_clk -min 0.3 [get_ports {out_data[*] out_valid out_start}]
-}
 estimate_parasitics -placement
 puts "hold $mode: before repair"
 report_worst_slack -min

@@ -8,6 +8,7 @@ module out_top (
   output logic       busy,
   input  logic       clk_div4,
   input  logic       out_rst_n,
+  input  logic       port_update,
   output logic [3:0] out_data,
   output logic       out_valid,
   output logic       out_start
@@ -25,6 +26,9 @@ module out_top (
   logic [5:0]           index_q;
   logic [5:0]           nibble;
   logic                 launch;
+  logic [3:0]           stage_data;
+  logic                 stage_valid;
+  logic                 stage_start;
 
   // decision store
   always_ff @(posedge clk) begin
@@ -62,6 +66,19 @@ module out_top (
     .ready     (ready_q),
     .active    (active_q),
     .index     (index_q),
+    .out_data  (stage_data),
+    .out_valid (stage_valid),
+    .out_start (stage_start)
+  );
+
+  // the output domain's reset clears the bus, as it did the stage's registers
+  out_port u_port (
+    .clk       (clk),
+    .rst_n     (out_rst_n),
+    .update    (port_update),
+    .data      (stage_data),
+    .valid     (stage_valid),
+    .start     (stage_start),
     .out_data  (out_data),
     .out_valid (out_valid),
     .out_start (out_start)

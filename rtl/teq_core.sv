@@ -31,6 +31,7 @@ module teq_core
   logic       out_rst_n;
   logic       divided_clk;
   logic       clk_div4;
+  logic       port_update;
   logic [5:0] unit_clk_en;
   logic       fe_clk;
   logic       fft_clk;
@@ -54,9 +55,10 @@ module teq_core
   );
 
   clk_div u_clk_div (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .clk_div4 (divided_clk)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .clk_div4    (divided_clk),
+    .port_update (port_update)
   );
 
   // the output stage runs on clk in test mode
@@ -719,18 +721,19 @@ module teq_core
   );
 
   out_top u_out (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .dec_we    (dec_we),
-    .dec_addr  (dec_addr),
-    .dec_bit   (dec_bit),
-    .send      (send),
-    .busy      (out_busy),
-    .clk_div4  (clk_div4),
-    .out_rst_n (out_rst_n),
-    .out_data  (out_data_func),
-    .out_valid (out_valid_func),
-    .out_start (out_start_func)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .dec_we      (dec_we),
+    .dec_addr    (dec_addr),
+    .dec_bit     (dec_bit),
+    .send        (send),
+    .busy        (out_busy),
+    .clk_div4    (clk_div4),
+    .out_rst_n   (out_rst_n),
+    .port_update (port_update),
+    .out_data    (out_data_func),
+    .out_valid   (out_valid_func),
+    .out_start   (out_start_func)
   );
 
   // scan outputs share the output pads in test mode

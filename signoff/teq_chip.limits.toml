@@ -120,6 +120,12 @@ min = 5
 figure = "bench_latency_cycles"
 max = 61500
 
+# outline at RTL freeze: the frozen netlist at 53% core utilization, aspect ratio 1.28,
+# core 2,652.00 x 2,075.22 um inside a 380 um pad ring on each side (9,686,832 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 9700000
+
 [power]
 workload = "test=workload"
 from_ns = "peak_start_ns"

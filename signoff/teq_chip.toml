@@ -60,10 +60,19 @@ sdc = ["constraints/mbist.sdc"]
 name = "jtag"
 sdc = ["constraints/jtag.sdc"]
 
-# board load on every output: the pads drive a 10 pF trace
+# board loads of the interface specification: 10 pF on the output bus and its clock, and 8 pF on the
+# tri-state outputs, whose pad tables end at 10 pF
 [[timing.port]]
-name = "*"
+name = "out_*"
 load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+load_ff = 8000
+
+[[timing.port]]
+name = "tdo"
+load_ff = 8000
 
 # port budgets of the modes that the specification's table leaves out
 [[timing.port]]
@@ -108,8 +117,8 @@ hold = { scan_en = 0, "u_core.u_scan_mux0/S" = 0, "u_core.u_scan_mux1/S" = 0, "u
 stage = "layout"
 reason = "scan flops, their stitching into the scan output buffers and the lockup latches are added after synthesis; functional mode holds scan_en low and the scan output muxes on the functional outputs"
 
-# board load on the output pads: 10 pF lies above the pads' Liberty limits (2.1 to 6.5 pF, 1.2 to 2.5 ns),
-# and within their tables, which reach 30 pF
+# board loads on the output pads lie above the pads' Liberty limits (2.1 to 6.5 pF, 1.2 to 2.5 ns) and
+# within their tables, which reach 30 pF for the bus and 10 pF for the tri-state pads
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_data0/pad", "u_pad_out_data1/pad", "u_pad_out_data2/pad", "u_pad_out_data3/pad", "u_pad_out_valid/pad", "u_pad_out_start/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
-reason = "the 10 pF board load of the interface specification lies above the output pads' Liberty limits; their delay tables reach 30 pF"
+reason = "the board loads of the interface specification (10 pF on the output bus and out_clk, 8 pF on spi_miso and tdo) lie above the output pads' Liberty limits; their delay tables reach 30 pF and 10 pF"

@@ -6,7 +6,7 @@ IVERILOG := iverilog -g2012 -I $(CURDIR)
 
 FILES_spi := $(RTL)/teq_pkg.sv $(RTL)/clk_sync.sv $(RTL)/spi_counter.sv $(RTL)/spi_top.sv tb_spi.sv
 FILES_tap := $(RTL)/clk_sync.sv $(RTL)/tap_tdo.sv $(RTL)/tap_top.sv tb_tap.sv
-FILES_out := $(RTL)/teq_pkg.sv $(RTL)/clk_div.sv $(RTL)/out_stage.sv $(RTL)/out_top.sv tb_out.sv
+FILES_out := $(RTL)/teq_pkg.sv $(RTL)/clk_div.sv $(RTL)/out_stage.sv $(RTL)/out_port.sv $(RTL)/out_top.sv tb_out.sv
 FILES_mbist := $(RTL)/teq_pkg.sv $(RTL)/clk_sync.sv $(RTL)/tap_tdo.sv $(RTL)/tap_top.sv \
   $(RTL)/mbist_top.sv $(RTL)/mem_sp.sv $(RTL)/mem_dp.sv \
   $(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \

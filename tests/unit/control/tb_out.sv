@@ -17,6 +17,7 @@ module tb_out;
   logic       out_valid;
   logic       out_start;
   logic       divider_rst_n = 1'b1;
+  logic       port_update;
 
   int errors = 0;
 
@@ -24,8 +25,9 @@ module tb_out;
 
   clk_div u_clk_div (
     .clk      (clk),
-    .rst_n    (divider_rst_n),
-    .clk_div4 (clk_div4)
+    .rst_n       (divider_rst_n),
+    .clk_div4    (clk_div4),
+    .port_update (port_update)
   );
 
   out_top dut (
@@ -38,6 +40,7 @@ module tb_out;
     .busy      (busy),
     .clk_div4  (clk_div4),
     .out_rst_n (out_rst_n),
+    .port_update (port_update),
     .out_data  (out_data),
     .out_valid (out_valid),
     .out_start (out_start)
