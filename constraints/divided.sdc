@@ -12,7 +12,9 @@ set_output_delay -clock out_clk -min 0.0 $output_bus
 
 # The bus registers run on clk and take a nibble only on the core edge one cycle after out_clk rises
 # (port_update of the divider), so a nibble has three core periods to the next rising edge of out_clk
-# and one core period of hold after the edge before. The bench asserts that timing at the pins.
-set port_registers [get_cells {u_core.u_out.u_port.*}]
-set_multicycle_path -setup -start 3 -from $port_registers -to $output_bus
-set_multicycle_path -hold -start 2 -from $port_registers -to $output_bus
+# and one core period of hold after the edge before. The bench asserts that timing at the pins. The
+# exception names the functional inputs of the output muxes, which only those registers drive, since
+# the registers themselves are replaced when scan is inserted.
+set bus_inputs [get_pins {u_core.u_scan_mux*/A0}]
+set_multicycle_path -setup -start 3 -through $bus_inputs -to $output_bus
+set_multicycle_path -hold -start 3 -through $bus_inputs -to $output_bus
