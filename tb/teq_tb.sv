@@ -624,6 +624,74 @@ module teq_tb;
     fail_bits = value[11:1];
   endtask
 
+  // TEST_MODE and MBIST_RUN are held at 0 and updated with zeros. Every data register without an update
+  // is written with ones, which must change nothing.
+  task automatic check_instruction_table(input logic done, input logic [10:0] fail_bits, input string context_text);
+    logic [TAP_IR_LENGTH-1:0] code;
+    logic [63:0] expected;
+    logic [63:0] captured;
+    int expected_length;
+    int length;
+    logic done_now;
+    logic [10:0] fail_now;
+    logic [15:0] chip_id;
+    u_spi.read(ADDR_CHIP_ID, chip_id);
+    for (int i = 0; i < (1 << TAP_IR_LENGTH); i++) begin
+      code = TAP_IR_LENGTH'(i);
+      case (code)
+        TAP_IDCODE: begin
+          expected_length = IDCODE_LENGTH;
+          expected = 64'(IDCODE_VALUE);
+        end
+        TAP_TEST_MODE: begin
+          expected_length = TEST_MODE_LENGTH;
+          expected = 64'h0;
+        end
+        TAP_MBIST_RUN: begin
+          expected_length = MBIST_RUN_LENGTH;
+          expected = 64'h0;
+        end
+        TAP_MBIST_STATUS: begin
+          expected_length = MBIST_STATUS_LENGTH;
+          expected = 64'({fail_bits, done});
+        end
+        default: begin
+          expected_length = BYPASS_LENGTH;
+          expected = 64'h0;
+        end
+      endcase
+      u_tap.instruction(code);
+      u_tap.measure_dr(TAP_MARKER, code != TAP_TEST_MODE && code != TAP_MBIST_RUN, length, captured);
+      if (length < 0) begin
+        fail($sformatf("%s: the marker never left the data register of instruction 0x%h", context_text, code));
+      end else if (length != expected_length) begin
+        fail($sformatf("%s: instruction 0x%h selects a data register of %0d bits, expected %0d", context_text, code,
+                       length, expected_length));
+      end else if (captured !== expected) begin
+        fail($sformatf("%s: instruction 0x%h captures 0x%0h, expected 0x%0h", context_text, code, captured, expected));
+      end
+      if (code == TAP_IDCODE && (captured[31:28] !== IDCODE_VERSION || captured[27:12] !== IDCODE_PART
+                                 || captured[11:1] !== IDCODE_MANUFACTURER || captured[0] !== 1'b1)) begin
+        fail($sformatf("%s: IDCODE fields version 0x%h, part 0x%04h, manufacturer 0x%03h, bit 0 %0d", context_text,
+                       captured[31:28], captured[27:12], captured[11:1], captured[0]));
+      end
+      if (code == TAP_IDCODE && captured[27:12] !== chip_id) begin
+        fail($sformatf("%s: IDCODE part number 0x%04h differs from CHIP_ID 0x%04h", context_text, captured[27:12],
+                       chip_id));
+      end
+    end
+
+    expect_idcode(context_text);
+    set_test_mode(1'b0, 1'b0, context_text);
+    mbist_control(1'b0, 1'b0, 2'b00, context_text);
+    mbist_status(done_now, fail_now);
+    if (done_now !== done || fail_now !== fail_bits) begin
+      fail($sformatf("%s: MBIST status done %0d fail 0x%03h after the table scans, expected done %0d fail 0x%03h",
+                     context_text, done_now, fail_now, done, fail_bits));
+    end
+    expect_out_clock(4, context_text);
+  endtask
+
   task automatic mbist_wait(input logic [10:0] expected, input string context_text, output real duration);
     logic done;
     logic [10:0] fail_bits;
@@ -905,17 +973,8 @@ module teq_tb;
       fail($sformatf("after a tms reset the data register gives 0x%08h, expected IDCODE", captured[31:0]));
     end
 
-    // unused instructions select the bypass register
-    for (int code = 0; code < (1 << TAP_IR_LENGTH); code++) begin
-      if (code != TAP_IDCODE && code != TAP_TEST_MODE && code != TAP_MBIST_RUN && code != TAP_MBIST_STATUS
-          && code != TAP_BYPASS) begin
-        u_tap.instruction(TAP_IR_LENGTH'(code));
-        u_tap.shift_dr(pattern, 9, captured);
-        if (captured[8:0] !== {pattern[7:0], 1'b0}) begin
-          fail($sformatf("instruction 0x%h shifts 0x%03h, expected the bypass register", code, captured[8:0]));
-        end
-      end
-    end
+    // every code, with the bist idle
+    check_instruction_table(1'b0, 11'h000, "instruction table after reset");
 
     // test mode runs the output stage on clk, and each reset clears it
     expect_out_clock(4, "functional mode");
@@ -952,6 +1011,7 @@ module teq_tb;
     $display("MBIST run of %0.0f ns", duration);
     mbist_control(1'b0, 1'b0, 2'b01, "MBIST run bit cleared");
     mbist_holds(1'b1, 11'h000, 0.0, "MBIST with the run bit cleared");
+    check_instruction_table(1'b1, 11'h000, "instruction table after a passing BIST run");
     mbist_control(1'b1, 1'b1, 2'b00, "MBIST start inverted");
     mbist_wait(MBIST_FORCED_FAIL, "MBIST inverted", duration);
     window = duration / 4.0 + 20000.0;
@@ -959,6 +1019,7 @@ module teq_tb;
     // nothing starts after a tms reset, trst_n alone or rst_n alone
     u_tap.tms_reset();
     mbist_holds(1'b1, MBIST_FORCED_FAIL, window, "after a tms reset following a BIST run");
+    check_instruction_table(1'b1, MBIST_FORCED_FAIL, "instruction table after a failing BIST run");
     mbist_control(1'b1, 1'b0, 2'b00, "MBIST_RUN after a tms reset");
     mbist_control(1'b1, 1'b1, 2'b10, "MBIST start again");
     mbist_wait(MBIST_FORCED_FAIL, "MBIST started again", duration);
@@ -1288,6 +1349,7 @@ module teq_tb;
         period_ns = CLOCK_PERIOD_NS;
       end
     end
+    u_output.period_ns = period_ns;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin

@@ -23,6 +23,8 @@ module teq_tb_output (
   real rise_ns = 0.0;
   longint rises = 0;
   bit reset_seen = 1'b0;
+  real period_ns = CLOCK_PERIOD_NS;
+  real reset_end_ns = 0.0;
 
   initial begin
     for (int i = 0; i < MAX_NIBBLES; i++) begin
@@ -37,6 +39,24 @@ module teq_tb_output (
   always @(posedge out_clk) begin
     rises++;
     rise_ns = $realtime / 1.0ns;
+  end
+
+  always @(posedge rst_n) begin
+    reset_end_ns = $realtime / 1.0ns;
+  end
+
+  // This check stands as the proof that the multicycle paths from clk to out_clk are safe. The bus
+  // registers take a nibble one core cycle after out_clk rises, so every change must come between half a
+  // core period and one and a half after the latest rising edge.
+  always @(out_data, out_valid, out_start) begin
+    real delay_ns;
+    if (enable && rst_n && reset_seen && rise_ns > reset_end_ns) begin
+      delay_ns = $realtime / 1.0ns - rise_ns;
+      if (delay_ns < 0.5 * period_ns || delay_ns > 1.5 * period_ns) begin
+        fail($sformatf("output bus changed at %0.3f ns, %0.3f ns after out_clk rose, outside %0.3f to %0.3f ns",
+                       $realtime / 1.0ns, delay_ns, 0.5 * period_ns, 1.5 * period_ns));
+      end
+    end
   end
 
   // a reset cuts the block in progress, and the outputs fall at once

@@ -110,6 +110,38 @@ module teq_tb_tap (
     shift_ir(value, ignored);
   endtask
 
+  // A marker shifted in behind the register's own bits comes out after exactly its length, and the bits
+  // ahead of it are the capture. The fill bits that follow the marker are what Update-DR writes.
+  task automatic measure_dr(input logic [31:0] marker, input bit fill, output int length, output logic [63:0] captured);
+    localparam int SHIFTS = 96;
+    logic [SHIFTS-1:0] stream;
+    logic bit_out;
+    lock();
+    stream = '0;
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    for (int position = 0; position < SHIFTS; position++) begin
+      step(position == SHIFTS - 1, position < 32 ? marker[position] : fill, bit_out);
+      if (unknown(bit_out)) begin
+        fail($sformatf("tdo unknown in bit %0d of a marker scan", position));
+      end
+      stream[position] = bit_out;
+    end
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    busy = 1'b0;
+
+    length = -1;
+    for (int offset = 0; offset <= SHIFTS - 32; offset++) begin
+      if (stream[offset +: 32] === marker) begin
+        length = offset;
+        break;
+      end
+    end
+    captured = length > 0 ? 64'(stream) & ~(64'hFFFF_FFFF_FFFF_FFFF << length) : 64'h0;
+  endtask
+
   // leaves test-logic-reset on the first rising edge and reads the data register that reset selected
   task automatic read_after_reset(output logic [31:0] value);
     logic [63:0] all;
