@@ -80,7 +80,7 @@ SIGNOFF_OUT ?= build/signoff
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
-	openroad -python -exit -no_splash scripts/check_final.py $(BUILD) || status=1; \
+	openroad -python -exit -no_splash scripts/check_final.py $(BUILD) --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_tm2.py $(FILLED) || status=1; \
 	python3 scripts/scan_sim.py $(BUILD) || status=1; \
 	python3 scripts/mbist_sim.py $(BUILD) || status=1; \
@@ -88,8 +88,11 @@ signoff: final
 	exit $$status
 
 # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, scan chains and test pins
+# The SPEF files are the sign-off's extraction of the same build, so make signoff runs first.
+HANDOFF_OUT ?= $(BUILD)/handoff
+
 handoff: final
-	scripts/handoff.sh $(BUILD) $(FILLED)
+	scripts/handoff.sh --build $(BUILD) --gds $(FILLED) --parasitics $(SIGNOFF_OUT)/parasitics --out $(HANDOFF_OUT)
 
 # every landing: bench, coverage and mutants, the flow through global placement with its gate, early sign-off, floorplan targets
 ci:

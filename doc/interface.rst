@@ -119,7 +119,9 @@ Every input uses ``sg13g2_IOPadIn``. The data outputs and ``out_clk`` use
      - in
      - south
      - static
-     - Scan shift enable, used only in test mode.
+     - Scan shift enable. It drives the scan enable of every scan flop and
+       of the clock gates directly, so it is held low except while shifting
+       in test mode.
 
 Pad timing
 ----------
@@ -149,7 +151,8 @@ output delay of every synchronous port is 0 ns.
 The ADC words are captured on the rising edge of ``adc_clk``, so a word may
 settle up to 55 ns after the edge that precedes its capture. The receiver of
 the output bus captures on the rising edge of ``out_clk`` with a setup time
-of at most 14 ns and a hold time of at most 0 ns. The tester samples ``tdo``
+of at most 14 ns and a hold time of at most 0 ns. The bus changes one core
+period after ``out_clk`` rises (see Output interface). The tester samples ``tdo``
 on the rising edge of ``tck`` that follows the falling edge launching it, so
 ``tdo`` must be valid 10 ns after that falling edge at the pin.
 
@@ -174,13 +177,22 @@ Board conditions
 
    * - Ports
      - Condition
-   * - Every output (``out_clk``, ``out_data``, ``out_valid``, ``out_start``,
-       ``spi_miso``, ``tdo``)
+   * - ``out_clk``, ``out_data``, ``out_valid``, ``out_start``
      - 10 pF load
+   * - ``spi_miso``, ``tdo``
+     - 8 pF load
    * - ``clk``, ``adc_clk``, ``tck``
      - driven with a 1 ns transition at the pad
    * - Every other input
      - driven with a 2 ns transition at the pad
+
+The 8 pF on ``spi_miso`` and ``tdo`` is a trace of up to 30 mm on FR-4 at
+about 1.1 pF/cm (3.3 pF) and one receiver input of at most 4 pF, with 0.7 pF
+of margin. These two pins use ``sg13g2_IOPadTriOut16mA``, whose delay tables
+end at 10 pF, and the pad's own pin adds 0.25 pF, so their load is kept
+below the end of the tables. A board with a second receiver or a longer
+trace on either pin lies outside the conditions that the chip is timed
+for.
 
 Resets
 ------
@@ -258,10 +270,16 @@ nibble 0 only. Between blocks ``out_data``, ``out_valid`` and ``out_start``
 are low. Two blocks may follow each other without a gap, so a receiver
 counts nibbles from ``out_start``.
 
-The outputs are registers on ``clk_div4``, which is forwarded as ``out_clk``
-from the same clock tree. A nibble launched on one rising edge of
-``out_clk`` is captured by the receiver on the next. Training blocks give no
-output.
+The output stage runs on ``clk_div4``, which is forwarded as ``out_clk``. The
+pins themselves are driven by registers on the core clock, which take each
+nibble from the stage on the rising edge of ``clk`` one core cycle after
+``out_clk`` rises. ``out_data``, ``out_valid`` and ``out_start`` therefore
+change one core period (8.68 ns) after each rising edge of ``out_clk`` and
+hold until the same point of the next ``out_clk`` period. The receiver
+captures each nibble on the next rising edge of ``out_clk``, three core
+periods after it appeared, and its hold rests on one core period rather than
+on the difference between the data and clock pad delays. Training blocks give
+no output.
 
 SPI port
 --------
@@ -335,7 +353,7 @@ Timing
    * - ``spi_mosi`` hold after ``spi_sclk`` rise
      - 20 ns
      -
-   * - ``spi_sclk`` rise to ``spi_miso`` change (10 pF)
+   * - ``spi_sclk`` rise to ``spi_miso`` change (8 pF)
      - 17 ns
      - 45 ns
 
@@ -487,76 +505,54 @@ later than the standard's falling edge. ``tdo`` changes on the falling edge
 of ``tck``, and ``tdo_en`` is high from the falling edge after the state
 machine enters Shift-IR or Shift-DR until the falling edge after it leaves.
 
-The instruction register is 4 bits long. Capture-IR loads 0b0001.
-Test-Logic-Reset selects IDCODE.
+The instruction register is 4 bits long. Capture-IR loads 0b0001, and
+Test-Logic-Reset selects IDCODE. IDCODE and BYPASS are the standard's
+instructions. TEST_MODE, MBIST_RUN and MBIST_STATUS are private to this chip.
+Bit 0 of every register sits next to ``tdo`` and is shifted out first, and
+``tdi`` enters at the highest bit.
 
 .. list-table::
    :header-rows: 1
 
    * - Code
      - Instruction
-     - Data register
-     - Length
+     - Data register and length
+     - Capture-DR loads
+     - Update-DR
    * - 0x1
      - IDCODE
-     - device identification
-     - 32
+     - device identification, 32 bits
+     - 0x07E51001
+     - no effect
    * - 0x8
      - TEST_MODE
-     - test-control register
-     - 1
+     - test-control register, 1 bit
+     - ``test_mode_q``
+     - Bit 0 is written to ``test_mode_q``, which drives ``test_mode``. 1
+       enters scan test mode and 0 leaves it.
    * - 0x9
      - MBIST_RUN
-     - BIST control
-     - 2
+     - BIST control, 2 bits: bit 0 the run bit, bit 1 the invert bit
+     - the run bit and the invert bit
+     - Bit 0 is written to the run bit (``mbist_run``) and bit 1 to the
+       invert bit (``mbist_invert``). A change of the run bit from 0 to 1
+       starts a BIST run, as stated under Memory BIST.
    * - 0xA
      - MBIST_STATUS
-     - BIST status
-     - 12
-   * - 0xF and every other code
+     - BIST status, 12 bits: bit 0 done, bits 11:1 fail[10:0]
+     - done and fail[10:0]
+     - no effect
+   * - 0xF, and 0x0, 0x2 to 0x7 and 0xB to 0xE
      - BYPASS
-     - bypass
-     - 1
+     - bypass, 1 bit
+     - 0
+     - no effect
 
-.. list-table::
-   :header-rows: 1
-
-   * - Data register
-     - Bit
-     - Capture
-     - Update
-   * - IDCODE
-     - 31:0
-     - 0x07E51001
-     - none
-   * - TEST_MODE
-     - 0
-     - ``test_mode_q``
-     - ``test_mode_q``, drives ``test_mode``
-   * - MBIST_RUN
-     - 0
-     - run bit
-     - run bit, drives ``mbist_run``
-   * -
-     - 1
-     - invert bit
-     - invert bit, drives ``mbist_invert``
-   * - MBIST_STATUS
-     - 0
-     - BIST done
-     - none
-   * -
-     - 11:1
-     - BIST fail bits 10:0
-     - none
-   * - bypass
-     - 0
-     - 0
-     - none
-
-The IDCODE is version 0 (bits 31:28), part number 0x7E51 (bits 27:12),
-manufacturer 0 (bits 11:1) and bit 0 set. The manufacturer field is assigned
-at integration.
+The IDCODE fields are version 0 (bits 31:28), part number 0x7E51 (bits
+27:12, the value of the CHIP_ID register), manufacturer 0 (bits 11:1) and
+bit 0 at 1. The manufacturer field holds no JEDEC code yet. It is the
+``IDCODE`` parameter of ``tap_top``, so a code assigned at integration needs
+a new netlist.
 
 The test-control register ``test_mode_q``, the run bit and the invert bit
 are cleared in Test-Logic-Reset, by ``trst_n`` and by ``rst_n``. The status

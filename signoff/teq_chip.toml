@@ -118,7 +118,7 @@ stage = "layout"
 reason = "scan flops, their stitching into the scan output buffers and the lockup latches are added after synthesis; functional mode holds scan_en low and the scan output muxes on the functional outputs"
 
 # board loads on the output pads lie above the pads' Liberty limits (2.1 to 6.5 pF, 1.2 to 2.5 ns) and
-# within their tables, which reach 30 pF for the bus and 10 pF for the tri-state pads
+# within their tables, which reach 15 pF for the bus and 10 pF for the tri-state pads
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_data0/pad", "u_pad_out_data1/pad", "u_pad_out_data2/pad", "u_pad_out_data3/pad", "u_pad_out_valid/pad", "u_pad_out_start/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
-reason = "the board loads of the interface specification (10 pF on the output bus and out_clk, 8 pF on spi_miso and tdo) lie above the output pads' Liberty limits; their delay tables reach 30 pF and 10 pF"
+reason = "the board loads of the interface specification (10 pF on the output bus and out_clk, 8 pF on spi_miso and tdo) lie above the output pads' Liberty limits; their delay tables reach 15 pF and 10 pF"
