@@ -326,13 +326,15 @@ registers alone. ``flow/cts_post.tcl`` then gives each macro a buffer
 on the macro's pins, and hangs it on the tree net whose slow-corner arrival
 lies ``MACRO_CLOCK_ADVANCE`` = 1.0 ns plus the buffer's delay (0.45 ns,
 estimate) ahead of the mean arrival at those registers. A net that already
-drives eight pins is never chosen, and a near net wins over a far one by
-0.5 ns per mm. The script prints the advance that it reaches for each macro,
-and setup and hold repair follow on the built tree with a hold margin of
-0.1 ns. ``scripts/check_final.py`` measures the advance on the routed
-design with its extracted parasitics. In run ``b6`` it is 0.79 to 1.26 ns at
-the slow corner and 0.33 to 0.59 ns at the fast corner, and the hold cells
-of the whole design take 2.56% of the cell area (limit 8%).
+drives eight pins is never chosen, and a near net wins over a far one by 0.5
+ns per mm. The script prints the advance that it reaches for each macro, and
+setup and hold repair follow on the built tree with a hold margin of 0.1 ns.
+``scripts/check_final.py`` measures the advance on the routed design with
+its extracted parasitics. In run ``b6`` it is 0.79 to 1.26 ns at the slow
+corner and 0.33 to 0.59 ns at the fast corner, and the hold cells of the
+whole design take 2.56% of the cell area (limit 8%). In run ``b9`` the
+advance is 1.046 to 1.379 ns at the slow corner, 0.667 to 0.948 ns at the
+typical corner and 0.464 to 0.705 ns at the fast corner.
 
 The flow repairs hold with both corners loaded, where the divided clock takes
 the slow latency up to its divider at the fast corner as well. The flow's
@@ -340,6 +342,146 @@ constraints therefore leave hold from ``clk`` into ``clk_div4`` alone, and
 ``flow/hold_fast.tcl`` repairs hold after the tree with the fast corner
 alone, in the func, capture and shift modes one session each. In run ``b6``
 it inserted 59 delay cells in func and 3 in capture.
+
+Skew budget
+~~~~~~~~~~~
+
+The skew of a tree is the spread of insertion delay over its register clock
+pins, counted from the clock's source (the pad, or the output of
+``u_div4_mux`` for ``clk_div4``). The ``clk`` tree includes every register
+behind the six clock gates. Macro clock pins are left out, because they are
+tapped ahead of their registers on purpose and are reported with that
+advance. The two ``tdo`` registers on the falling edge of ``tck`` form a
+group of their own, because a path between the two edges has half a period
+of hold margin.
+
+The budget comes from hold at the fast corner on the shortest
+register-to-register path, a flop output wired straight to the data or scan
+input of the next flop (a scan chain hop or a synchronizer stage). The
+launching flop's clock-to-output is the only delay on such a path. The skew
+that such a path can take is the largest at which hold repair needs at most
+one delay cell (``sg13g2_dlygate4sd3_1``) on it, so that the repair stays
+local and its area small. The kit's figures below are taken at 1.32 V and
+-40 C with a clock slew of 0.019 ns (the smallest in the tables) and a load
+of 4 fF. The hold time is the larger of the ``D`` and ``SCD`` values at the
+launching flop's output slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fast corner (ns)
+     - ``sg13g2_sdfrbpq_1`` (``clk``, ``adc_clk``, ``clk_div4``)
+     - ``sg13g2_dfrbpq_1`` (``tck``)
+   * - Clock-to-output
+     - 0.125
+     - 0.111
+   * - Clock-to-output with the early derate of 0.95
+     - 0.119
+     - 0.105
+   * - Hold time
+     - -0.094
+     - -0.022
+   * - Hold uncertainty
+     - 0.050
+     - 0.050
+   * - Hold margin of a direct path
+     - 0.163
+     - 0.078
+   * - One delay cell, 0.240 ns, with the early derate
+     - 0.228
+     - 0.228
+   * - Derate on the separate clock paths
+     - 0.015
+     - 0.015
+   * - Largest skew, with the late derate of 1.05
+     - 0.358
+     - 0.277
+   * - Budget, rounded down
+     - 0.350
+     - 0.280
+
+The derates apply only below the point where the launching and capturing
+clock paths part, since the common path is credited back. Flops with a
+direct connection are placed side by side and part in the last two stages of
+the tree, about 0.15 ns each at the fast corner, which costs
+0.05 x 0.30 = 0.015 ns.
+
+A tree's skew grows with the delay of its buffers, which for
+``sg13g2_buf_16`` is 1.4 times the fast-corner delay at the typical corner and
+2.0 times at the slow corner. The budget is scaled by the same factors, so
+that each corner reports against the same fast-corner hold limit. The slow
+corner's own hold margin of a direct path is 0.47 ns (``sg13g2_sdfrbpq_1``)
+and 0.25 ns (``sg13g2_dfrbpq_1``), so the fast corner binds. Setup does not
+bind. The slow budget of 0.70 ns is 8% of the 8.42 ns left after the setup
+uncertainty, setup repair runs on the built tree, and the read paths behind
+the macros, which have the least room, gain the macro advance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Register clock pins (run ``b9``)
+     - Budget, slow / typ / fast (ns)
+     - Skew in run ``b9`` with the flow's SPEF, slow / typ / fast (ns)
+   * - ``clk``
+     - 10,752
+     - 0.700 / 0.490 / 0.350
+     - 1.832 / 1.313 / 1.028
+   * - ``adc_clk``
+     - 202
+     - 0.700 / 0.490 / 0.350
+     - 0.090 / 0.083 / 0.078
+   * - ``clk_div4``
+     - 16
+     - 0.700 / 0.490 / 0.350
+     - 0.006 / 0.006 / 0.008
+   * - ``tck``
+     - 73 rising, 2 falling
+     - 0.560 / 0.390 / 0.280
+     - 0.005 / 0.005 / 0.005 (falling 0.002 / 0.001 / 0.000)
+
+A chain hop between a gated unit and an ungated register has less room. Its
+clock paths part near the root, and the derate on about 1 ns of separate
+path on each side costs about 0.10 ns at the fast corner, so it may need a
+second delay cell within the budget. The sign-off hold check covers it.
+
+``scripts/check_final.py`` runs ``scripts/clock_report.tcl`` on the routed
+database at the slow, typical and fast corners, each in a session of its own
+with only that corner's libraries, the func constraints and no derates. It
+reads the flow's SPEF at every corner, or sign-off's SPEF of each corner
+where ``--parasitics`` names their folder. Sign-off's files scale the wire
+capacitance by 1.12 at the slow corner and 0.88 at the fast corner, which
+moves the ``clk`` skew of run ``b9`` from 1.832 to 1.899 ns (slow) and from
+1.028 to 0.978 ns (fast). For each tree it prints the number of register
+clock pins, the least, greatest and median insertion, and the skew, and for
+the ``clk`` tree the same for each clock gate's branch. For each macro it
+prints the clock arrival against the mean arrival of the registers at its
+pins. The check fails where a skew exceeds its budget at any corner, where a
+register clock pin has no arrival, and where a tree, a macro or a corner
+gives no figures.
+
+Run ``b9`` misses the ``clk`` budget at every corner. The tree builder built
+one tree for the ungated registers (``core_clk_regs``, 18 to 19 buffers deep)
+and hung the six clock gates on a short tree of their own, so at the slow
+corner the ``u_cg_map`` branch arrives at 1.756 to 1.915 ns against a median
+of 3.067 ns for the ungated registers. The ungated registers alone also spread
+from 2.808 to 3.588 ns.
+
+Gate balancing
+~~~~~~~~~~~~~~
+
+``flow/cts_post.tcl`` therefore moves each clock gate off the tree builder's
+short tree. For each gate it takes the median slow-corner arrival of the
+registers behind the gate and that of the ungated registers, and feeds the
+gate through a buffer (``sg13g2_buf_8``) of its own, placed beside it and
+hung on the ungated tree net whose arrival makes up the difference. A net
+with eight loads is never chosen, and a near net wins over a far one by
+0.5 ns per mm. Three more passes measure the result and move the buffer's
+input to a better net where a branch is still more than 0.05 ns off. The
+buffers of the builder's short tree that then drive nothing are removed. The
+macro taps and the repair follow on the balanced tree. On the tree of run
+``b9``, with placement parasitics, the branch medians moved from 2.38 to
+3.45 ns to 3.49 to 3.71 ns against 3.70 ns for the ungated registers.
 
 Scan
 ----

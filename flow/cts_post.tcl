@@ -92,7 +92,7 @@ set root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 # The tree builder hangs the six unit clock gates on a short tree of their own and builds a small tree
 # behind each, so the gated registers arrived up to 1.3 ns ahead of the ungated ones at the slow corner
 # in run b9. Each gate is fed instead by a buffer beside it, hung on the ungated tree where the gated
-# registers' median arrival meets that of the ungated registers. Two more passes correct the estimate.
+# registers' median arrival meets that of the ungated registers. Three more passes correct the estimate.
 set reference [median [register_arrivals $root]]
 set gates {}
 foreach inst [$block getInsts] {
@@ -101,14 +101,14 @@ foreach inst [$block getInsts] {
   }
 }
 set buffer_delay 0.3
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4} {
   set taps [clock_taps $root $dbu]
   foreach gate $gates {
     set clock [$gate findITerm CLK]
     set gated [register_arrivals [[$gate findITerm GCLK] getNet]]
     if {![llength $gated]} continue
     set error [expr {[median $gated] - $reference}]
-    if {abs($error) < 0.1} continue
+    if {abs($error) < 0.05} continue
 
     set name [string map {. _} [$gate getName]]_clock
     set buffer [$block findInst ${name}_buffer]

@@ -16,8 +16,17 @@ UTILIZATION_TOLERANCE = 2.0
 MAX_ASPECT_RATIO = 1.3
 SCAN_BALANCE = 0.02
 HOLD_AREA_LIMIT = 0.08
-CLOCKS = ["clk", "adc_clk", "clk_div4", "tck"]
-CORNERS = ["slow", "fast"]
+CORNERS = ["slow", "typ", "fast"]
+SIGNOFF_SPEFS = {"slow": "slow_1p08V_125C.spef", "typ": "typ_1p20V_25C.spef", "fast": "fast_1p32V_m40C.spef"}
+MACRO_COUNT = 11
+
+# skew budgets in ns, by clock tree and corner, as derived in Floorplan and clocking, section Skew budget
+SKEW_BUDGETS = {
+    "clk": {"slow": 0.700, "typ": 0.490, "fast": 0.350},
+    "adc_clk": {"slow": 0.700, "typ": 0.490, "fast": 0.350},
+    "clk_div4": {"slow": 0.700, "typ": 0.490, "fast": 0.350},
+    "tck": {"slow": 0.560, "typ": 0.390, "fast": 0.280},
+}
 NOT_COUNTED_TYPES = {"CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP", "ENDCAP"}
 NOT_COUNTED_NAMES = re.compile(r"sg13g2_(fill|decap|antenna|tap)")
 BUFFER_LIKE = re.compile(r"sg13g2_(buf|clkbuf|dlygate)")
@@ -227,32 +236,86 @@ def check_scan(block, scan_folder):
            "none")
 
 
-def clock_report(odb_path, spef):
-    """Clock latency figures, one OpenROAD session per corner."""
-    figures = 0
-    problems = []
-    for corner in CORNERS:
-        environment = dict(os.environ, CLOCK_REPORT_DB=odb_path, CLOCK_REPORT_CORNER=corner,
-                           CLOCK_REPORT_SPEF=spef if os.path.isfile(spef) else "")
-        try:
-            run = subprocess.run(["openroad", "-no_splash", "-exit", os.path.join(ROOT, "scripts/clock_report.tcl")],
-                                 env=environment, capture_output=True, text=True, timeout=1800)
-        except (OSError, subprocess.TimeoutExpired) as error:
-            problems.append(f"{corner}: {error}")
-            continue
-        lines = [line for line in run.stdout.splitlines() if line.startswith("clock_report")]
-        for line in lines:
-            print(line)
-        clocks = {match for line in lines for match in re.findall(r"^clock_report \w+ clock (\w+) ", line)}
-        missing = [clock for clock in CLOCKS if clock not in clocks]
-        if run.returncode != 0 or missing or not any(re.match(r"clock_report \w+ macro ", line) for line in lines):
-            tail = "\n".join((run.stdout + run.stderr).splitlines()[-5:])
-            problems.append(f"{corner}: exit {run.returncode}, clocks not read: {' '.join(missing) or 'none'}\n{tail}")
-        figures += len(lines)
+TREE_LINE = re.compile(r"clock_report \w+ tree (\w+) (rise|fall) from \S+: (\d+) registers, insertion (\S+) to (\S+) ns, "
+                       r"median (\S+) ns, skew (\S+) ns")
+REGISTERS_LINE = re.compile(r"clock_report \w+ registers: (\d+) clock pins, (\d+) without a clock arrival")
+MACRO_LINE = re.compile(r"clock_report \w+ macro (\S+) on \w+: clock pins \S+ ns, \d+ registers at \S+ ns mean, advance (\S+) ns")
+OTHER_LINES = re.compile(r"clock_report \w+ (parasitics |macro clock pins on |branch )")
+
+
+def clock_corner(corner, returncode, output):
+    """Skew of every tree against its budget, and the advance of every macro, from one corner's report."""
+    lines = [line for line in output.splitlines() if line.startswith("clock_report")]
+    for line in lines:
+        print(line)
+    trees = {}
+    advances = {}
+    registers = None
+    if returncode is None:
+        problems = [f"not run, {output}"]
+    elif returncode:
+        problems = [f"exit {returncode}, " + " ".join(output.splitlines()[-3:])]
+    else:
+        problems = []
+    for line in lines:
+        tree = TREE_LINE.match(line)
+        counts = REGISTERS_LINE.match(line)
+        macro = MACRO_LINE.match(line)
+        if tree:
+            clock, edge, count, low, high, median, skew = tree.groups()
+            trees.setdefault(clock, []).append((edge, int(count), float(low), float(high), float(median), float(skew)))
+        elif counts:
+            registers = (int(counts.group(1)), int(counts.group(2)))
+        elif macro:
+            advances[macro.group(1)] = float(macro.group(2))
+        elif not OTHER_LINES.match(line):
+            problems.append(line)
+    if not any(line.startswith(f"clock_report {corner} parasitics") for line in lines):
+        problems.append("no parasitics line")
     for problem in problems:
         print(f"     {problem}")
-    result("CLOCK_REPORT", not problems, f"{figures} figures at {' and '.join(CORNERS)}",
-           "figures only, fails when they can't be read")
+    result(f"CLOCK_REPORT {corner}", not problems, f"{len(lines)} lines, {len(problems)} problems", "every line read")
+
+    # a register clock pin without an arrival is a failure, not a skip
+    if registers is None:
+        result(f"CLOCK_ARRIVAL {corner}", False, "no register count", "every register clock pin has an arrival")
+    else:
+        result(f"CLOCK_ARRIVAL {corner}", registers[0] > 0 and registers[1] == 0,
+               f"{registers[1]} of {registers[0]} register clock pins without an arrival",
+               "every register clock pin has an arrival")
+
+    for clock, budgets in SKEW_BUDGETS.items():
+        budget = budgets[corner]
+        groups = trees.get(clock, [])
+        figures = [f"{'falling edge ' if edge == 'fall' else ''}skew {skew:.3f} ns, {count} registers, "
+                   f"insertion {low:.3f} to {high:.3f} ns, median {median:.3f} ns"
+                   for edge, count, low, high, median, skew in groups]
+        passed = bool(groups) and all(group[5] <= budget for group in groups)
+        result(f"CLOCK_SKEW {clock} {corner}", passed, "; ".join(figures) or "no figures",
+               f"budget {budget:.3f} ns")
+
+    values = sorted(advances.values())
+    result(f"MACRO_ADVANCE {corner}", len(advances) == MACRO_COUNT,
+           f"{len(advances)} macros" + (f", advance {values[0]:.3f} to {values[-1]:.3f} ns" if values else ""),
+           f"figures only, fails unless all {MACRO_COUNT} macros are read")
+
+
+def clock_report(odb_path, spefs):
+    """Clock figures, one OpenROAD session per corner, so that a generated clock takes its own corner's latency."""
+    for corner in CORNERS:
+        if spefs[corner] and not os.path.isfile(spefs[corner]):
+            clock_corner(corner, None, f"no parasitics {spefs[corner]}")
+            continue
+        environment = dict(os.environ, CLOCK_REPORT_DB=odb_path, CLOCK_REPORT_CORNER=corner,
+                           CLOCK_REPORT_SPEF=spefs[corner])
+        try:
+            run = subprocess.run(["openroad", "-threads", "1", "-no_splash", "-exit",
+                                  os.path.join(ROOT, "scripts/clock_report.tcl")],
+                                 env=environment, capture_output=True, text=True, timeout=1800)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            clock_corner(corner, None, str(error))
+            continue
+        clock_corner(corner, run.returncode, run.stdout + run.stderr)
 
 
 def main():
@@ -260,10 +323,16 @@ def main():
     parser.add_argument("build", help="build folder with results/")
     parser.add_argument("--odb", help="database, 6_final.odb of the build by default")
     parser.add_argument("--scan", help="chain definitions, results/scan of the build by default")
+    parser.add_argument("--parasitics", help="sign-off's parasitics folder with one SPEF per corner, "
+                        "else the build's 6_final.spef at every corner")
     args = parser.parse_args()
     odb_path = args.odb or os.path.join(args.build, "results/6_final.odb")
     scan_folder = args.scan or os.path.join(args.build, "results/scan")
     spef = os.path.splitext(odb_path)[0] + ".spef"
+    if args.parasitics:
+        spefs = {corner: os.path.join(args.parasitics, SIGNOFF_SPEFS[corner]) for corner in CORNERS}
+    else:
+        spefs = {corner: spef if os.path.isfile(spef) else "" for corner in CORNERS}
     if not os.path.isfile(odb_path):
         print(f"PHYSICAL CHECK FAIL: no database {odb_path}")
         return 1
@@ -299,7 +368,7 @@ def main():
     result("HOLD_BUFFERS", share < HOLD_AREA_LIMIT, f"{len(hold)} cells, {hold_area:.0f} um2, {100 * share:.2f}% of cell area",
            f"under {100 * HOLD_AREA_LIMIT:g}%")
 
-    clock_report(odb_path, spef)
+    clock_report(odb_path, spefs)
 
     print(f"PHYSICAL CHECK {'FAIL' if failures else 'PASS'}: {len(failures)} failed")
     return 1 if failures else 0

@@ -83,14 +83,15 @@ proc edge_arrivals {pin} {
   return $arrivals
 }
 
-# insertion of each clock at a clock pin, counted from the arrival of the same edge at the clock's source
+# Insertion of each clock at a clock pin, counted from the arrival of the same edge at the clock's
+# source, with that edge (rise, or fall for a register behind a clock inverter).
 proc insertions {pin} {
   set result {}
   foreach {key values} [edge_arrivals $pin] {
     lassign $key clock edge
     set rise [lindex $values 0]
     if {$rise eq "---" || ![dict exists $::source_arrival $key] || [dict exists $result $clock]} continue
-    dict set result $clock [expr {$rise - [dict get $::source_arrival $key]}]
+    dict set result $clock [list [expr {$edge eq "^" ? "rise" : "fall"}] [expr {$rise - [dict get $::source_arrival $key]}]]
   }
   return $result
 }
@@ -111,51 +112,137 @@ foreach clock $clocks {
   }
 }
 
-# register and macro clock pins
-set register_pins {}
-set macro_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] isBlock]} continue
-  foreach {clock insertion} [insertions $pin] {
-    dict lappend register_pins $clock $insertion
-    dict set register_insertion([$inst getName]) $clock $insertion
-  }
-}
-foreach inst $macros {
-  foreach iterm [$inst getITerms] {
-    if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    foreach {clock insertion} [insertions $pin] {
-      dict lappend macro_pins $clock $insertion
-      dict lappend macro_insertion([$inst getName]) $clock $insertion
+# First clock gate above a register, or "ungated", through the buffers and inverters of the tree.
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
     }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+    set net [[$inst findITerm A] getNet]
   }
+  return ungated
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set middle [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
 }
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# register clock pins, by tree and by clock gate
+set register_pins {}
+set branch_pins {}
+set gate_of_net {}
+set unclocked {}
+set register_count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  incr register_count
+  set found [insertions $pin]
+  if {![dict size $found]} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    set gate ungated
+  } else {
+    if {![dict exists $gate_of_net [$net getName]]} {
+      dict set gate_of_net [$net getName] [clock_gate $net]
+    }
+    set gate [dict get $gate_of_net [$net getName]]
+  }
+  foreach {clock arrival} $found {
+    lassign $arrival edge insertion
+    dict lappend register_pins "$clock $edge" [list $insertion [get_full_name $pin]]
+    dict lappend branch_pins "$clock $gate" $insertion
+    dict set register_insertion([$inst getName]) $clock $insertion
+  }
+}
+set line [format "clock_report %s registers: %d clock pins, %d without a clock arrival" \
+  $corner $register_count [llength $unclocked]]
+if {[llength $unclocked]} {
+  append line ", first [join [lrange $unclocked 0 4] {, }]"
+}
+puts $line
+
+# macro clock pins
+set macro_pins {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set found [insertions $pin]
+    if {![dict size $found]} {
+      puts "clock_report $corner: no clock arrival at [get_full_name $pin]"
+    }
+    foreach {clock arrival} $found {
+      set insertion [lindex $arrival 1]
+      dict lappend macro_pins $clock $insertion
+      dict lappend macro_insertion([$inst getName]) $clock $insertion
+    }
+  }
+}
+
+# Each tree counts register clock pins only, the registers on each edge of its source apart, since a
+# direct path between the edges has half a period of hold margin. Macro clock pins are tapped ahead on
+# purpose and are reported with their advance further down.
 foreach clock $clocks {
-  if {![dict exists $register_pins $clock]} {
+  set edges {}
+  foreach edge {rise fall} {
+    if {[dict exists $register_pins "$clock $edge"]} {
+      lappend edges $edge
+    }
+  }
+  if {![llength $edges]} {
     puts "clock_report $corner: no register clock pin on $clock"
     continue
   }
-  set values [dict get $register_pins $clock]
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set line [format "clock_report %s clock %s from %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
-    $corner $clock $source_name($clock) [llength $values] $low $high [mean $values] [expr {$high - $low}]]
+  foreach edge $edges {
+    set pairs [lsort -real -index 0 [dict get $register_pins "$clock $edge"]]
+    set values [lmap pair $pairs {lindex $pair 0}]
+    lassign [lindex $pairs 0] low earliest
+    lassign [lindex $pairs end] high latest
+    set line [format "clock_report %s tree %s %s from %s: %d registers, insertion %.3f to %.3f ns, median %.3f ns, skew %.3f ns" \
+      $corner $clock $edge $source_name($clock) [llength $values] $low $high [median $values] [expr {$high - $low}]]
+    if {[dict exists $source_arrival "$clock ^"] && [dict get $source_arrival "$clock ^"] != 0.0} {
+      append line [format ", source latency %.3f ns" [dict get $source_arrival "$clock ^"]]
+    }
+    puts "$line, earliest $earliest, latest $latest"
+  }
   if {[dict exists $macro_pins $clock]} {
     set values [dict get $macro_pins $clock]
-    append line [format ", %d macro clock pins %.3f to %.3f ns" [llength $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    puts [format "clock_report %s macro clock pins on %s: %d pins, insertion %.3f to %.3f ns" \
+      $corner $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
-  if {[dict exists $source_arrival "$clock ^"] && [dict get $source_arrival "$clock ^"] != 0.0} {
-    append line [format ", source latency %.3f ns" [dict get $source_arrival "$clock ^"]]
-  }
-  puts $line
+}
+
+# branches of each gated tree
+foreach key [lsort [dict keys $branch_pins]] {
+  lassign $key clock gate
+  if {[llength [lsearch -all -inline -glob [dict keys $branch_pins] "$clock *"]] < 2} continue
+  set values [dict get $branch_pins $key]
+  puts [format "clock_report %s branch %s %s: %d registers, insertion %.3f to %.3f ns, median %.3f ns" \
+    $corner $clock $gate [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [median $values]]
 }
 
 # The registers of a macro are the flops whose data pins sit on its signal nets, through buffers and delay
