@@ -34,8 +34,9 @@ place: globalplace
 	$(ORFS) place
 
 # later stages: the flow's steps with the project's scan, clock tree and fill hooks
-# Hold at the fast corner alone, in each mode whose clocks differ, once the tree stands. The flow's
-# repair loads both corners, and misjudges the paths between clk and clk_div4.
+# Setup in the capture mode at the slow corner, then hold at the fast corner alone in each mode whose
+# clocks differ, once the tree stands. The flow's repair times the output stage behind the divider
+# alone, loads both corners, and misjudges the paths between clk and clk_div4.
 HOLD_MODES = func capture shift
 
 cts: place
@@ -43,6 +44,7 @@ cts: place
 	$(MAKE) --no-print-directory $(BUILD)/logs/4_2_hold.done
 
 $(BUILD)/logs/4_2_hold.done: $(RESULTS)/4_1_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_capture.tcl RUN_LOG_NAME_STEM=4_2_setup_capture CORNERS=slow
 	for mode in $(HOLD_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_$$mode CORNERS=fast HOLD_MODE=$$mode || exit 1; \
 	done

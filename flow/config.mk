@@ -78,6 +78,10 @@ export TEQ_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 export MACRO_CLOCK_ADVANCE = 1.0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+# The repair after global routing put delay cells on paths that routing then left 0.56 to 0.99 ns short
+# of setup in run b10, so hold repair keeps some setup slack, which setup repair also aims for.
+export SETUP_SLACK_MARGIN = 0.2
+export CAPTURE_SETUP_MARGIN = 0.3
 # Routed wires ran longer than the estimates: in run b9, 94 pins at the slow corner came out up to 1.53
 # times over the Liberty slew limit where the global-route estimate had them under it.
 export SLEW_MARGIN = 30
