@@ -52,6 +52,14 @@ $(BUILD)/logs/4_2_hold.done: $(RESULTS)/4_1_cts.odb
 
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory $(BUILD)/logs/5_4_eco.done
+
+# Routed repair of slew, capacitance, setup and hold on the extracted wires: extraction in a session of
+# its own, then the repair and an incremental route in place
+$(BUILD)/logs/5_4_eco.done: $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
 
 # The kit's seal ring, sized to the die, is merged into the final GDS. Its PCell takes w along y and
 # l along x.

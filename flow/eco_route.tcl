@@ -1,0 +1,131 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Routed wires come from an extraction in a session of its own (eco_extract.tcl). OpenRCX in this
+# session would encode every wire anew, and the router would then read the access stubs at the
+# off-grid macro and pad pins as diagonal wires (DRT-1010) and lose its min-area patches.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_$corner.spef
+}
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  puts "eco: $label, slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+report_state "before repair"
+
+# cells, places and connections as routed
+set block [ord::get_db_block]
+proc connections {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $names]
+}
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+set pins {}
+foreach net [$block getNets] {
+  dict set pins [$net getName] [connections $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# repair
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -skip_buffer_removal -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# With both corners loaded the divided clocks take the slow latency up to their divider at the fast
+# corner too (out_clk -5.5 ns on run b9, where sign-off reads -0.16 ns), so their hold stays with the
+# fast hold stage and is not repaired here.
+set_false_path -hold -to [get_clocks {clk_div4 out_clk}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+
+# Only new and resized cells move. A resized cell keeps its origin and may overlap a neighbour until
+# it is legalized.
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets on added, resized or moved cells, and nets whose pins changed, are routed again
+set dirty {}
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [dict get $places $name] eq [$inst getLocation]} continue
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [connections $net]} {
+    dict set dirty $name $net
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $touched cells added, resized or moved, [dict size $dirty] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The new wires are extracted only once the database is written, for the same reason as above.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(OBJECTS_DIR)/5_4_eco_after_$corner.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_after_$corner.spef
+}
+report_state "after repair"
