@@ -297,8 +297,9 @@ Clocks
      - ADC capture registers and ``u_rst_adc``.
    * - ``clk_div4``
      - ``u_div4_mux/u_mux/X`` (``sg13g2_mux2_2``)
-     - Output registers, ``u_rst_out`` and pad ``u_pad_out_clk``, which
-       forwards the tree as ``out_clk``.
+     - Output stage registers, ``u_rst_out`` and pad ``u_pad_out_clk``,
+       which forwards the tree as ``out_clk``. The bus registers that drive
+       the pads (``u_out.u_port``) are on ``clk``.
    * - ``tck``
      - pad ``u_pad_tck``
      - TAP registers, including the falling-edge ``tdo`` register.

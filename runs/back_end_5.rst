@@ -1,0 +1,175 @@
+Closure pass
+============
+
+Runs ``b10`` and ``b11`` were built from a clean build folder on 8 threads,
+each from a clean checkout of its commit.
+
+Run ``b10`` (92db8d3)
+---------------------
+
+Run ``b10`` took four changes against run ``b9``, each aimed at a class of
+misses in the sign-off of ``b9``.
+
+* Output stage (RTL d7782c6, changed after freeze on the output hold report
+  of ``b9``): the bus registers run on ``clk`` and take each nibble one core
+  cycle after ``out_clk`` rises, with a multicycle from them to the output
+  ports. The bench's receiver fails any bus change outside 0.5 to 1.5 core
+  periods after the latest rising edge of ``out_clk``.
+* Constraints: ``clk`` to ``adc_clk`` is bounded as a crossing. No functional
+  path runs that way, only chain hops from core-tree lockup latches into the
+  scan data pins of ADC registers. The tri-state pads see 8 pF.
+* Clock tree: each unit clock gate is fed by a buffer of its own, hung on
+  the ungated tree where its registers' median arrival meets that of the
+  ungated registers (``flow/cts_post.tcl``).
+* Repair: global routing repairs hold again, with slew and capacitance
+  margins of 30% and 20%.
+
+The first start of ``b10`` stopped at the macro step of the floorplan:
+
+.. code-block:: text
+
+   [ERROR STA-0562] get_clocks -to is not a known keyword or flag.
+   Error: 2_1_floorplan.sdc, 79 STA-0562
+
+Scan insertion replaces the bus registers, so the SDC that the flow wrote
+after it had lost the exception's ``-from`` list. The multicycle now names
+the functional inputs of the output muxes (92db8d3), which no pass replaces.
+Read with ideal clocks at the fast corner on the new netlist, setup launches
+three core periods ahead of the ``out_clk`` edge and hold one core period
+after the edge before (+10.29 ns).
+
+The gates' branches, with placement parasitics at the slow corner, before
+and after the balancing in the tree step of ``b10``:
+
+.. code-block:: text
+
+   cts: pass 1 gate u_core.u_cg_map.u_icg   gated median 2.31 ns against 3.50 ns
+   cts: pass 1 gate u_core.u_cg_demap.u_icg gated median 2.54 ns against 3.50 ns
+   cts: gate u_core.u_cg_bcjr.u_icg  gated median 3.37 ns, ungated median 3.56 ns
+   cts: gate u_core.u_cg_demap.u_icg gated median 3.34 ns, ungated median 3.56 ns
+   cts: gate u_core.u_cg_fe.u_icg    gated median 3.44 ns, ungated median 3.56 ns
+   cts: gate u_core.u_cg_fft.u_icg   gated median 3.29 ns, ungated median 3.56 ns
+   cts: gate u_core.u_cg_map.u_icg   gated median 3.50 ns, ungated median 3.56 ns
+   cts: gate u_core.u_cg_mmse.u_icg  gated median 3.39 ns, ungated median 3.56 ns
+
+A second way to narrow the tree was tried on the database of the tree step
+and not adopted: every leaf buffer whose registers lay more than 0.12 ns off
+the median of all core registers was hung on another net of its own tree.
+It moved 265 and then 79 leaf buffers and widened the spread from 3.15 to
+4.14 ns to 2.93 to 5.35 ns, since each move slowed the other loads of the
+net it joined and the new input wires were not in the estimate.
+
+Synthesis gave the same size as before, and the floorplan script sized the
+core to 2,653.92 x 2,075.22 um (die 3,414.24 x 2,838.78 um, 9.69 mm2). The
+tree step balanced the gates, tapped the macros 0.85 to 1.15 ns ahead of
+their registers and buffered 31 far clock pins; its hold repair inserted
+1,494 cells and the fast hold stage 66 more. Global routing repaired 152 slew,
+112 fanout and 64 capacitance misses and 833 hold endpoints (142 cells), and
+ended with setup at -0.093 ns on one endpoint in the flow's view. Detailed
+routing ended with 0 violations.
+
+``make signoff`` at 92db8d3:
+
+.. code-block:: text
+
+   FAIL  slack        101 of 107 items passed
+         fail setup/func/slow_1p08V_125C: -0.98738 ns, u_core.u_seq_mux.spec_fft_q/Q to
+              u_core.u_spec0.din_q[14]/D; 20 of 24254 endpoints miss, by 6.024 ns in all
+         fail setup/capture/slow_1p08V_125C: -1.0157 ns, u_core.u_out.u_stage.active/Q to
+              u_core.u_out.u_stage.out_data[3]/D; 24 of 24247 endpoints miss
+         fail pending/hold/*/*: nothing fails under the pending row
+         fail pending/output_hold/*/*: nothing fails under the pending row
+   OPEN  electrical   26 of 46 items passed
+         fail slew/func/slow_1p08V_125C: 31 pins over; worst _307386_/C1 3.951 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 41 pins over; worst place33026/X 597.7 fF (at most 300)
+
+Hold, output hold and the scan hop into ``u_adc.u_capture`` now pass in every
+mode and at every corner, and crossings, clocks, sdc, constrained and
+exceptions pass with the new constraints.
+
+The worst setup path in func carries three delay cells from the repair after
+global routing (0.68, 0.73 and 1.12 ns at the slow corner) behind a select
+flop that drives 0.19 pF through nine ``sg13g2_buf_1``. With the flow's
+extraction it misses by 0.56 ns, and the global-route view had it above
+zero. The capture misses lie in the output stage, which the flow times only
+behind the divider (34.7 ns), while the capture mode runs it from ``clk``.
+
+The slew and capacitance misses are routed detours. ``place33026`` at
+(2,371, 1,731) drives two gates at (2,386, 2,235), 500 um away, through
+0.59 pF of wire, about 3 mm. Its global-route guide already spans 864 x
+698 um around the east macro column, so the detour stood after global
+routing's own repair had run, which the flow does not repeat after its last
+incremental route.
+
+Routed repair stage
+-------------------
+
+The routed repair of run ``b7`` had stopped in the detailed router
+(``DRT-1010``, then 660,705 violations). Its cause was found on copies of
+``b9`` with 4 threads. OpenRCX, run in the router's session, encodes every
+wire of the database anew: the routed ``b9`` held 1,466,493 paths and
+169,226 min-area patches, and after ``extract_parasitics`` 103,368 paths and
+no patches. At the router's access stubs, which carry an extension at the
+off-grid macro and pad pins, the new encoding turns into the extended point
+(1,919 such turns on 1,777 nets), and the router reads each as one diagonal
+segment. Every other net lost its patches, which matches the 0th pass of
+``b7``'s attempt (216,031 Metal2 min-area and 237,595 Metal3 short
+violations).
+
+.. code-block:: text
+
+   control_rcx   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(441.36, 612.99)
+                 end=(441.6, 613.2), layer Metal2 on net net6391
+   control_plain [INFO DRT-0199]   Number of violations = 101.
+
+The pins are off the tracks for good. The SRAM signal pins are 0.26 um
+squares on Metal2 at a pitch of 11.24 um (23 x 0.48 + 0.20) on the
+single-port macros and 17.68 um on ``u_llr``, so no x origin puts more than
+13 of a macro's 344 pins on a Metal2 track. A y origin 0.29 um above a
+multiple of 0.42 um (R0) puts the pin row on a Metal3 track, and pad moves of
+at most 6 um put the five north and south pads that miss a Metal2 track on
+one. Both were checked on a floorplan of ``b9`` (pins with no track through
+them 644 to 0 on the macros and 5 to 0 on the pads) and left out of the
+flow, since the x offsets and the router's stubs stay and the repair does
+not need them.
+
+``flow/eco_extract.tcl`` extracts ``5_route.odb`` with the kit's rules at
+1.12 and 0.88 times nominal and never writes the database.
+``flow/eco_route.tcl`` reads those files with the func constraints, removes
+the fill, opens an incremental global route, repairs slew and capacitance,
+setup and hold, legalizes with every unchanged cell locked, destroys the
+wires of each net on a changed cell or with changed pins, closes the global
+route, routes, repairs antennas and places fill. On a copy of ``b9``:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 216 buffers in 300 nets.
+   [INFO RSZ-0032] Inserted 423 hold buffers.
+   eco: 655 cells added, resized or moved, 1316 nets routed again
+   [INFO DRT-0199]   Number of violations = 3112.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Func, flow's extraction, one corner per session
+     - ``b9``
+     - ``b9`` after the repair
+   * - Setup, slow (ns)
+     - -0.26
+     - -0.26 (the scan hop, bounded as a crossing since)
+   * - Hold, slow / fast (ns)
+     - -0.33 / -0.33
+     - +0.23 / +0.02
+   * - Slew / capacitance misses, slow
+     - 103 / 70
+     - 49 / 16
+
+The repair took 36 minutes on 4 threads, 9 of them in detailed routing. Five
+macro pins got a slower edge (``u_samp_b0`` ``A_ADDR[5]`` from 0.98 to
+1.69 ns against 0.60 ns), probably because the hold cells went in after the
+slew repair. Hold at ``clk_div4`` and ``out_clk`` is left to the fast hold
+stage, since with both corners loaded those paths read -5.5 ns where
+sign-off reads -0.16 ns. Only the func constraints are read. The stage runs
+in ``make route`` from commit 7fcf76d on.
