@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case. Findings R1 to R16 are from the first review, S1 to S3
 from a second reading of the plan, and P1 and P2 were found while the memory
-contract was written. "Covered by" names the test or run that shows the fix.
+contract was written. C1 to C4 are from a review of the output stage change
+that followed the output hold miss of run ``b9``, by a reviewer who had no
+part in the change. "Covered by" names the test or run that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,35 @@ contract was written. "Covered by" names the test or run that shows the fix.
      - A sample write has priority, announced a cycle ahead, and the front
        end waits one cycle.
      - bench run ``workload``; front end unit test
+   * - C1
+     - The interface specification still listed the bus pins on
+       ``clk_div4`` and gave nibble 0 at 1 to 4 core cycles after ``send``.
+       With the bus registers on ``clk`` it reaches the pins 2 to 5 cycles
+       after it, and the window that the bench checks was not stated.
+     - minor
+     - The out_top table, the latency and the window are stated in the
+       interface specification.
+     - bench output receiver; control unit test ``out``
+   * - C2
+     - The bus registers at the boundary run on ``clk``, not on ``clk_div4``
+       or a phase of it, so their timing to ``out_clk`` needs a multicycle.
+     - minor
+     - Not changed in this release. A second divider flop that rises one
+       core cycle after ``clk_div4`` would clock them with the same pin
+       timing and no exception. The multicycle is backed by the bench's
+       assertion on every bus change.
+     - bench output receiver; sign-off output hold (``b10``: +7.87 ns)
+   * - C3
+     - The ``port_update`` enable is redundant once timing is met, since the
+       stage holds its value for four core cycles, so a mutant that drops it
+       gives the same pin waveforms.
+     - minor
+     - Kept, so that the bus takes each nibble on one stated edge. Such a
+       mutant would survive for that reason.
+     - none
+   * - C4
+     - The control unit test still expected the first nibble 1 to 4 cycles
+       after ``send``.
+     - minor
+     - The test expects 2 to 5 cycles.
+     - control unit test ``out``

@@ -262,8 +262,8 @@ from the TEST_MODE update to the end of the scan session.
 Output interface
 ----------------
 
-Each data block leaves as 63 nibbles, one on each rising edge of
-``clk_div4``, back to back. Nibble m (0 to 62) carries the decoded
+Each data block leaves as 63 nibbles, one in each ``out_clk`` period, back
+to back. Nibble m (0 to 62) carries the decoded
 information bits 4m to 4m + 3, bit 4m on ``out_data[0]`` and bit 4m + 3 on
 ``out_data[3]``. ``out_valid`` is high on every nibble and ``out_start`` on
 nibble 0 only. Between blocks ``out_data``, ``out_valid`` and ``out_start``
@@ -274,8 +274,11 @@ The output stage runs on ``clk_div4``, which is forwarded as ``out_clk``. The
 pins themselves are driven by registers on the core clock, which take each
 nibble from the stage on the rising edge of ``clk`` one core cycle after
 ``out_clk`` rises. ``out_data``, ``out_valid`` and ``out_start`` therefore
-change one core period (8.68 ns) after each rising edge of ``out_clk`` and
-hold until the same point of the next ``out_clk`` period. The receiver
+change one core period (8.68 ns) after each rising edge of ``out_clk``, less
+the difference between the data and clock paths to the pins, and hold until
+the same point of the next ``out_clk`` period. At the pins every change lies
+between half a core period and one and a half core periods after the latest
+rising edge of ``out_clk``. The receiver
 captures each nibble on the next rising edge of ``out_clk``, three core
 periods after it appeared, and its hold rests on one core period rather than
 on the difference between the data and clock pad delays. Training blocks give
@@ -753,15 +756,22 @@ Output interface (``out_top``)
      - in
      -
      - output clock and synchronized output reset
+   * - ``port_update``
+     - in
+     - ``clk``
+     - High in the core cycle after each rising edge of ``clk_div4``, from
+       the divider
    * - ``out_data[3:0]``, ``out_valid``, ``out_start``
      - out
-     - ``clk_div4``
-     - as under Output interface
+     - ``clk``
+     - as under Output interface, cleared by ``out_rst_n``
 
-The decision store holds 252 bits on ``clk``. Nibble 0 is launched on the
-first rising edge of ``clk_div4`` after the ``clk`` edge that takes
-``send`` (1 to 4 core cycles later), and nibble m on the m-th edge after
-that. The paths between ``clk`` and ``clk_div4`` are timed as synchronous.
+The decision store holds 252 bits on ``clk``. The output stage launches
+nibble 0 on the first rising edge of ``clk_div4`` after the ``clk`` edge
+that takes ``send`` (1 to 4 core cycles later), and nibble m on the m-th
+edge after that. The bus registers take each nibble one core cycle later, so
+nibble 0 reaches the pins 2 to 5 core cycles after the edge that takes
+``send``. The paths between ``clk`` and ``clk_div4`` are timed as synchronous.
 The store is not reset.
 
 SPI port (``spi_top``)

@@ -173,3 +173,47 @@ slew repair. Hold at ``clk_div4`` and ``out_clk`` is left to the fast hold
 stage, since with both corners loaded those paths read -5.5 ns where
 sign-off reads -0.16 ns. Only the func constraints are read. The stage runs
 in ``make route`` from commit 7fcf76d on.
+
+Run ``b11`` (2be8c71, repair stage 7fcf76d)
+-------------------------------------------
+
+Run ``b11`` took the capture-mode setup stage (``flow/setup_capture.tcl``),
+a setup margin of 0.2 ns for the repair after the tree and after global
+routing, and four balancing passes with a tolerance of 0.05 ns. The flow ran
+from a clean build folder at 2be8c71 through detailed routing. Its make was
+then stopped as the finish step began, the work tree was moved to 7fcf76d,
+which adds only the routed repair stage to the Makefile, and ``make final``
+went on from the routed database with that stage. The sign-off ran at
+4af6fea, which differs from 7fcf76d in the run records and the pending list.
+
+The extra balancing passes chose the same taps as the first two, so the
+gates' branches ended as in ``b10`` (3.29 to 3.50 ns against 3.56 ns with
+placement parasitics). The capture stage read +0.33 ns before any repair,
+since the setup margin of the tree step had already sped up the output
+stage. Global routing's setup repair ended at +0.110 ns (``b10``: -0.093 ns),
+and its hold repair again inserted 142 cells.
+
+The routed repair took 24 minutes on 8 threads, 2 of them in extraction.
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max -0.79
+   tns max -13.31
+   eco: before repair, slew violations 33, capacitance violations 47
+   [INFO RSZ-0036] Found 77 capacitance violations.
+   [INFO RSZ-0038] Inserted 53 buffers in 140 nets.
+   [INFO RSZ-0094] Found 44 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   eco: 117 cells added, resized or moved, 258 nets routed again
+   [INFO DRT-0199]   Number of violations = 1283.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: after repair
+   worst slack max 0.09
+   worst slack min -0.01
+   eco: after repair, slew violations 22, capacitance violations 18
+
+The figures before and after the repair are the stage's own, with its
+extraction at 1.12 times nominal for setup and 0.88 times for hold and both
+corners loaded in one session.

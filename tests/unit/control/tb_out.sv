@@ -185,7 +185,7 @@ module tb_out;
       expected_bits.push_back(bits);
       #($urandom_range(0, 8680) / 1000.0);
       send_block(latency);
-      check(latency >= 1 && latency <= 4, $sformatf("first nibble %0d cycles after send", latency));
+      check(latency >= 2 && latency <= 5, $sformatf("first nibble %0d cycles after send", latency));
       busy_cycles = 0;
       while (busy === 1'b1) begin
         @(posedge clk);
