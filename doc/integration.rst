@@ -473,20 +473,16 @@ Open items
 The design is not signed off. ``signoff/pending`` holds every item that
 sign-off still misses, with its figure, and the README gives the state of
 every target and the open items of verification. The items below concern
-integration and are open as of run ``b9``:
+integration and are open as of run ``b11``:
 
-* Hold at the fast corner into ``u_work0``'s input registers (-0.375 ns,
-  215 endpoints in ``func``), with smaller misses at the typical and slow
-  corners.
-* Output hold of the east bus against ``out_clk`` (-0.162 ns at the fast
-  corner). The output stage has been changed since, so that the bus changes
-  one core period after ``out_clk`` rises, and the next run measures it.
-* Setup at three scan hops from a lockup latch into ``u_adc.u_capture``
-  (-0.242 ns) in the modes timed at the core period.
-* Electrical limits after routing: 94 pins over the Liberty slew limit at
-  the slow corner. The load on ``spi_miso`` and ``tdo`` is now 8 pF, inside
-  their tables, and the next run measures it.
-* LVS has not been run on the GDS with density fill.
+* Hold at the fast corner on one endpoint (-0.041 ns,
+  ``u_fe.u_loop.spec1_req[80]`` to ``u_spec1.din_q[16]``) in every mode.
+* Capture-mode setup in the output stage (-0.930 ns on 4 endpoints). It
+  bears on the at-speed test of that stage only.
+* Slew and capacitance at 21 macro pins at the slow corner (``u_llr``
+  address pins and ``u_spec0`` data outputs).
+* The core clock tree's skew is over the budget of the floorplan document
+  (1.328 ns at the slow corner against 0.700 ns).
 * The IDCODE manufacturer field is 0 and needs a JEDEC code and a new
   netlist (interface specification, TAP).
 * The kit's DRC deck passes two wide TopMetal2 lines 4 um apart, which rule

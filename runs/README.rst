@@ -2,9 +2,10 @@ Runs
 ====
 
 RTL freeze: the RTL was frozen at commit e842952, the RTL of run ``b6``. It
-changed once since, at ee263a1, where the BIST mask pins were tied high on
-the routed timing report of run ``b7`` (back_end_4.rst), and is frozen at
-ee263a1.
+changed twice since, each time on a routed timing report: at ee263a1 the BIST
+mask pins were tied high (run ``b7``, back_end_4.rst), and at d7782c6 the
+output bus moved to registers on the core clock one cycle after ``out_clk``
+rises (output hold of run ``b9``, back_end_5.rst). It is frozen at d7782c6.
 
 Each row is a run that decided something. Slack is setup slack in func at the
 slow corner (1.08 V, 125 C) with 5% derates and 260 ps uncertainty, from the
@@ -154,12 +155,34 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 1,637,863 (52.4%)
      - back_end_4.rst, signoff.rst
 
+   * - b10
+     - 92db8d3 (RTL d7782c6)
+     - final GDS with density fill, sign-off
+     - -0.99 (sign-off, func, 20 endpoints); capture -1.02
+     - -6.0
+     - met in every mode (sign-off); output hold +7.87
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 1,686,400 (52.9%)
+     - back_end_5.rst
+   * - b11
+     - 2be8c71, routed repair 7fcf76d
+     - final GDS with density fill, sign-off at 4af6fea
+     - func met (sign-off); capture -0.93 (4 endpoints)
+     - capture -2.48
+     - -0.041 (sign-off, fast, 1 endpoint)
+     - 0
+     - 0 router violations after the repair
+     - 1,688,300 (52.9%)
+     - back_end_5.rst, signoff.rst
+
 ``signoff.csv`` holds the main figures of the sign-off command, written by
-``signoff run signoff/teq_chip.toml --only size,placement,routing,power,ir,slack,clocks --record``
-on run ``b9``.
+``signoff run signoff/teq_chip.toml -D build=<b11> --only
+bench,size,placement,routing,power,ir,slack,clocks,sdc,exceptions,constrained --record``
+on run ``b11``.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from run
-``b9``). ``routed_wires.png`` is the flow's final routing picture of run
-``b9`` (``reports/final_routing.webp.png``)
+``b11``). ``routed_wires.png`` is the flow's final routing picture of run
+``b11`` (``reports/final_routing.webp.png``)
 reduced with ``convert -resize 600x -colors 64``.

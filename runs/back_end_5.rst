@@ -217,3 +217,59 @@ The routed repair took 24 minutes on 8 threads, 2 of them in extraction.
 The figures before and after the repair are the stage's own, with its
 extraction at 1.12 times nominal for setup and 0.88 times for hold and both
 corners loaded in one session.
+
+``make signoff`` on ``b11`` ended with ``SIGNOFF OPEN teq_chip (not signed
+off): 26 passed; open: slack, electrical, record`` (signoff.rst). Against
+run ``b10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, slow corner unless named
+     - ``b10``
+     - ``b11``
+   * - Setup, func, mbist, jtag
+     - -0.987 ns, 20 endpoints
+     - met
+   * - Setup, capture
+     - -1.016 ns, 24 endpoints
+     - -0.930 ns, 4 endpoints
+   * - Hold, fast corner
+     - met
+     - -0.041 ns, 1 endpoint
+   * - Output hold, fast corner
+     - +7.87 ns (flow's extraction)
+     - met
+   * - Slew / capacitance pins
+     - 31 / 41
+     - 12 / 9, all at macro pins
+   * - Core clock skew (``check_final.py``, slow / typ / fast)
+     - 1.309 / 0.902 / 0.669 ns
+     - 1.328 / 0.916 / 0.680 ns
+   * - Hold cells
+     - 2,900, 2.85% of cell area
+     - 2,931, 2.87%
+
+The capture misses remain because the capture stage judged placement wires,
+where the output stage read +0.33 ns, and the routed repair reads the func
+constraints only. The hold miss is a path from the fe gate's branch, whose
+registers arrive 0.49 ns ahead of the ungated register at the fast corner;
+the repair's session, with both corners loaded, read it at -0.01 ns. The
+electrical misses sit at macro pins: ``u_llr`` address inputs driven over
+long wires, and ``u_spec0`` data outputs whose read registers lie up to
+90 fF of wire away.
+
+The core clock skew stays over its budget after three attempts: the gate
+balancing of ``b10`` (1.83 ns to 1.31 ns at the slow corner), the leaf
+balancing trial on ``b10``, which made it worse, and the tighter gate passes
+of ``b11``, which chose the same taps. After routing the gated branches'
+medians lie at 2.66 to 3.24 ns against 3.18 ns for the ungated registers,
+which themselves spread from 2.81 to 3.83 ns, the late end at the wrapper
+registers beside the north macros. The balancing works on placement
+estimates, which put the ungated tree about 0.5 ns closer to the gated
+branches than routing does.
+
+Next steps: a routed repair pass in the capture mode and at the macro pins
+(the repair script reads one mode), balancing the gates on the routed or
+global-route clock wires, and moving the wrapper registers' leaf buffers
+into the north channels.

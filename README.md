@@ -11,60 +11,61 @@ clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
 <img src="runs/routed_wires.png" width="420" alt="routed chip">
 
-The routed chip of run `b9` (runs/back_end_4.rst): sample macros in two
+The routed chip of run `b11` (runs/back_end_5.rst): sample macros in two
 columns at the bottom, FFT, spectrum and channel-estimate macros in two
 columns at the top, the LLR macro on the east side, logic in the central band
 and in the routing channel between the columns.
 
 ## Status
 
-The design is **not signed off**. The whole chip has been taken from RTL to a
-routed GDS with density fill and seal ring (run `b9`), and `make signoff`
-ran the complete `signoff run signoff/teq_chip.toml` on it, which ended with
-**SIGNOFF FAIL** (failed: drc; open: slack, electrical, record), see
-runs/signoff.rst. Function, logic proofs, crossings, layout,
-clocks, power and the project's own checks pass. Open: setup at three scan
-hops (-0.24 ns), hold on the paths into one work macro's input registers
-(-0.38 ns at the fast corner), output hold against `out_clk` (-0.16 ns),
-and electrical limits after routing. The run failed drc because it read the
-GDS without its density fill; a drc run on the filled GDS of the same build
-passes, and the record was written again from the run. Every item that
-still fails stands in `signoff/pending` with its figure.
+The design is **not signed off**. Run `b11` was built from a clean build
+folder through routing and a routed repair stage, and `make signoff` ran the
+complete `signoff run signoff/teq_chip.toml` on it and the project's own
+checks. The sign-off command ended with **SIGNOFF OPEN** (26 passed; open: slack, electrical, record), every failing item being on the pending list, and the project's checks passed except the clock skew check of `scripts/check_final.py`. The items that still fail are small: one hold endpoint at
+the fast corner (-0.041 ns), four capture-mode setup endpoints in the output
+stage (-0.93 ns), slew and capacitance at a few macro pins (12 and 9 pins at
+the slow corner), the skew of the core clock tree against its budget, and the
+record of the main figures. Each stands in `signoff/pending` with its figure
+and cause (runs/signoff.rst).
 
-RTL freeze: the RTL was frozen at commit e842952. It has changed once since,
-at ee263a1, with a reason from the routed timing report of run `b7`: the
-BIST mask pins are tied high (runs/back_end_4.rst). The RTL is frozen at
-ee263a1, and later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze: the RTL was frozen at commit e842952 and changed twice since,
+each time with a reason from a routed timing report. At ee263a1 the BIST mask
+pins were tied high (run `b7`), and at d7782c6 the output bus moved to
+registers on the core clock that take each nibble one core cycle after
+`out_clk` rises (output hold of run `b9`, -0.162 ns at the fast corner). The
+RTL is frozen at d7782c6.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Iterations per data block | 5 at least | 5 | sign-off bench, run `b9` sign-off (RTL ee263a1) | met |
-| Latency, last sample to last nibble | 61,500 cycles at most | 46,373 | sign-off bench, ee263a1 | met |
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | -0.242 ns at 3 scan hops (lockup latch into `u_adc.u_capture`) in func, capture, mbist, jtag; shift met | `b9` sign-off | open |
-| Hold, every corner, 50 ps | 0 ns in every mode | -0.375 ns fast (215 endpoints in func), -0.354 ns typical, -0.279 ns slow, into `u_work0.addr_q`; output hold -0.162 ns fast, -0.044 ns typical | `b9` sign-off | open |
-| Modes func, shift, capture, mbist, jtag | all closed | all timed at slow, typical and fast; open as above | `b9` sign-off | open |
-| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | `b9` sign-off | met |
-| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | `b9` sign-off clocks | met |
-| Core utilization | 53% | 52.4% | `scripts/check_final.py`, `b9` | met |
-| Core aspect ratio | 1.3 at most | 1.278 (2,652.00 x 2,075.22 um) | `scripts/check_final.py`, `b9` | met |
-| Scan chains within 2% | 6 chains | 1,828 to 1,829 flops (0.05%), 48 lockup latches; shift simulation passes on every chain | `scripts/check_final.py`, `scripts/scan_sim.py`, `b9` | met |
-| Hold buffers | under 8% of cell area | 1.62% (1,623 cells) | `scripts/check_final.py`, `b9` | met |
-| Static IR drop | 1.6% at the peak workload | VDD and VSS 0.38% (4.6 mV) at 76.1 mW over the peak window, fed at the six pads of each rail | `b9` sign-off power and ir | met |
-| TM2.bR spacing | 5 um beside wide lines | 0 violations | `scripts/check_tm2.py`, `b9` GDS | met |
-| Memory BIST on the final netlist | pass and fail | clean run passes; a stuck bit fails its macro alone | `scripts/mbist_sim.py`, `b9` | met |
-| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b9` | met |
-| RTL proof of the final netlist | every register | 7 of 7 items, every register and macro input | `b9` sign-off rtl | met |
-| Density and deck rules | no marker | the complete run read the GDS without density fill and failed on AFil.g, GFil.g, M1.j to M5.j and 130 MxFil.h windows; `--only drc` on the filled GDS of the same build passes, 3 of 3 | `b9` sign-off drc, then `--only drc` at 631dc10 | met on the filled GDS |
-| Bench coverage | 90% of lines and branches | 277 of 277 items | `b9` sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b9` sign-off | met, survivors open |
-| Gate-level bench | every run on both netlists | 24 of 24 | `b9` sign-off | met |
-| Cells | about 31,000 (estimate) | 80,505 logic cells (one butterfly); ceiling 93,000 | `b9` sign-off size | recorded |
+| Iterations per data block | 5 at least | 5 | sign-off bench, `b11` sign-off (RTL d7782c6) | met |
+| Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | sign-off bench, d7782c6 | met |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | func, shift, mbist, jtag met; capture -0.930 ns on 4 endpoints in the output stage | `b11` sign-off | open |
+| Hold, every corner, 50 ps | 0 ns in every mode | -0.041 ns at the fast corner on one endpoint in every mode; typical and slow met; output hold met | `b11` sign-off | open |
+| Modes func, shift, capture, mbist, jtag | all closed | all timed at slow, typical and fast; open as above | `b11` sign-off | open |
+| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | `b11` sign-off | met |
+| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | `b11` sign-off clocks | met |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 1.328 / 0.916 / 0.680 ns; adc_clk, clk_div4 and tck within budget | `scripts/check_final.py`, `b11` | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 12 slew and 9 capacitance pins at the slow corner, all at macro pins | `b11` sign-off electrical | open |
+| Core utilization | 53% | 52.9% | `scripts/check_final.py`, `b11` | met |
+| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | `scripts/check_final.py`, `b11` | met |
+| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,300 um2 | `b11` sign-off goals | met |
+| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | `scripts/check_final.py`, `scripts/scan_sim.py`, `b11` | met |
+| Hold buffers | under 8% of cell area | 2.87% (2,931 cells) | `scripts/check_final.py`, `b11` | met |
+| Static IR drop | 1.6% at the peak workload | VDD 0.34% (4.1 mV), VSS 0.36% (4.4 mV) at 76.8 mW over the peak window, fed at the six pads of each rail | `b11` sign-off power and ir | met |
+| TM2.bR spacing | 5 um beside wide lines | 0 violations | `scripts/check_tm2.py`, `b11` filled GDS | met |
+| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | `scripts/mbist_sim.py`, `b11` | met |
+| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b11` | met |
+| RTL proof of the final netlist | every register | 7 of 7 items | `b11` sign-off rtl | met |
+| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | `b11` sign-off | met |
+| Bench coverage | 90% of lines and branches | 277 of 277 items | `b11` sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b11` sign-off | met, survivors open |
+| Gate-level bench | every run on both netlists | 24 of 24 | `b11` sign-off | met |
+| Cells | about 31,000 (estimate) | about 80,500 logic cells (one butterfly); ceiling 93,000 | `b11` sign-off size | recorded |
 
-Sign-off figures come from `make signoff` on run `b9` at commit b45b7c3
-(RTL ee263a1, flow scripts 7639535 with the density fill of 6a93c03). The
-reasons behind each open item and the next steps are in
-`runs/back_end_4.rst` and `runs/signoff.rst`.
+Figures come from `make signoff` on run `b11` at commit 4af6fea (RTL
+d7782c6; flow at 2be8c71 through routing, the routed repair stage of
+7fcf76d; the commits after 2be8c71 change no flow input other than that
+stage). The run records are `runs/back_end_5.rst` and `runs/signoff.rst`.
 
 ## Layout of the repository
 
@@ -86,7 +87,8 @@ reasons behind each open item and the next steps are in
 ## Running
 
 CI (`bash .ci/run` from a fresh clone with an empty HOME) passed at commit
-2f08258 in 16 min 10 s.
+7fcf76d in 25 min 5 s, on a machine that was routing another build at the
+same time.
 
 The test command, which CI runs, is
 
@@ -100,18 +102,21 @@ supplies), `signoff run --early` on the placed database, and the floorplan
 check `scripts/check_floorplan.py`.
 
 `make signoff` builds `build/teq_chip` from the checkout to the final GDS
-with density fill (about 90 minutes on 8 threads) and runs the sign-off
-command (about an hour) and the project's own checks: `scripts/check_final.py` (utilization, aspect ratio,
-chains, hold-buffer area, clock insertion and macro clock advance),
-`scripts/check_tm2.py`, `scripts/scan_sim.py`, `scripts/mbist_sim.py` and
-`scripts/reset_xsim.py`. `make handoff` writes the hand-off views (GDS, LEF,
-Liberty at three corners, netlist, SPEF, SDC by mode, scan chains and the
-test pin map) into `build/teq_chip/handoff`.
+with density fill (about two hours on 8 threads, the routed repair
+included) and runs the sign-off command (about 70 minutes) and the
+project's own checks: `scripts/check_final.py` (utilization, aspect ratio,
+chains, hold-buffer area, clock insertion and skew of each tree at three
+corners, macro clock advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
+`scripts/mbist_sim.py` and `scripts/reset_xsim.py`. `make handoff`, run after
+`make signoff` on the same build, writes the hand-off views (filled GDS, LEF,
+Liberty at three corners, netlist, SPEF at three corners from the sign-off's
+extraction, SDC by mode, scan chains and the test pin map) into
+`build/teq_chip/handoff` (doc/integration.rst).
 
 Tools: the `signoff` command installed on the machine is the project's
 sign-off and is required. OpenROAD with ORFS (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
-(`$PYTHON_EXE`), Python 3 with NumPy and the IHP SG13G2 kit in `$PDK_ROOT`
+(`$PYTHON_EXE`), OpenSTA (`sta`, with OpenROAD), Python 3 with NumPy and the IHP SG13G2 kit in `$PDK_ROOT`
 are required as installed. `build/` may be a link to a cache folder; it is
 never committed.
 
@@ -119,28 +124,40 @@ never committed.
 
 The items that fail stand in `signoff/pending`. In order of weight:
 
-- Hold into `u_work0`'s input registers, -0.375 ns at the fast corner
-  (215 endpoints), and misses at the typical and slow corners. Run `b9`
-  took the hold repair after global routing out, since in `b7` it had put
-  delay cells on setup-critical paths, and the fast hold stage after the tree
-  judges placement wires. The core clock's insertion now spreads from 1.76
-  to 3.59 ns at the slow corner.
-- Output hold against `out_clk`, -0.162 ns at the fast corner. The output
-  pad falls 0.46 ns faster than the forwarded clock's pad rises.
-- Setup at three scan hops from a lockup latch into `u_adc.u_capture`
-  (-0.242 ns), which the functional modes time at the core period.
-- Electrical limits after routing: 94 pins over the Liberty slew limit at
-  the slow corner, and the `spi_miso` and `tdo` pads at 10.25 pF against
-  the 10 pF end of their tables.
-- Five mutants of the sign-off draw survive (the bars are met). The draw
-  changed with the BIST change of ee263a1; the survivors are in
-  `seq_top` (a bit of the iteration age sum), `map_soft` (an LLR of -128),
-  `adc_capture` (words before the first sync), `samp_top` (a request bit)
-  and the ADC toggle synchronizer. Each still needs a better test. The
-  decode runs now send three frames of random words ahead of the first
-  sync; the `adc_capture` mutant still survives them, since the frames it
-  lets through carry no sync and form no block.
-- A routed setup and slew repair (runs/back_end_4.rst) did not converge in
-  the router and is not part of the flow.
-- LVS passed on the GDS without density fill and has not been run on the
-  filled GDS, and no complete sign-off run has yet read the filled GDS.
+- Core clock skew. The tree builder builds one deep tree for the ungated
+  registers and a shallow one behind each of the six unit clock gates. The
+  flow now feeds each gate from the ungated tree where its branch meets the
+  ungated median (placement estimate), which took the spread at the slow
+  corner from 1.76 to 3.59 ns (`b9`) to 2.53 to 3.85 ns (`b11`), but the ungated tree alone
+  spreads about 1 ns after routing and the budget of doc/floorplan.rst is
+  0.70 ns. Balancing the leaf buffers (tried on `b10`) made it worse. The
+  hold cells that the skew calls for are 2.9% of the cell area (limit 8%).
+- Hold at one endpoint, -0.041 ns at the fast corner
+  (`u_fe.u_loop.spec1_req[80]` to `u_spec1.din_q[16]`, a gated fe branch
+  0.49 ns ahead of the ungated register), left by the routed repair.
+- Capture-mode setup in the output stage, -0.93 ns on 4 endpoints. The
+  flow times that stage behind the divider (34.7 ns) and its capture stage
+  with placement wires; the routed repair reads the func constraints only.
+- Slew at 12 macro address pins of `u_llr` and capacitance at 9 data output
+  pins of `u_spec0` at the slow corner, against the macros' own limits
+  (0.595 ns, 64 fF).
+- The record of the main figures (`runs/signoff.csv`) was written from run
+  `b9` before this run; it is written again from `b11`.
+- The output bus registers are on the core clock with a multicycle to
+  `out_clk`, backed by a bench assertion; a second divider flop one core
+  cycle after `clk_div4` would give the same pin timing with no exception
+  (doc/design_review.rst, C2).
+- In RTL simulation the output stage sees the core registers as they are
+  after the clock edge that raises `clk_div4` (the divided clock changes in
+  the same time step), while the netlist sees them as before it. A `send` on
+  that edge reaches the pins four cycles earlier in RTL than in the netlist.
+  Both lie within the stated latency limits, and the gate-level bench passes.
+- Five mutants of the sign-off draw survive (the bars are met): `seq_top`
+  (a bit of the iteration age sum), `map_soft` (an LLR of -128), `adc_capture`
+  (words before the first sync), `samp_top` (a request bit) and the ADC toggle
+  synchronizer. tb/README.rst gives, for each, why no stimulus at the pins or
+  registers can show it; none has a killing test.
+- Macro and pad pins lie off the routing tracks in x (the SRAM pin pitch is
+  no multiple of the track pitch). The routed repair works with them, and
+  snapping y and the north and south pads was checked on a floorplan but is
+  not in the flow (runs/back_end_5.rst).
