@@ -141,6 +141,27 @@ output:
 
    reset_x: PASS 0 of 16 control signals unknown (0, sampled every 1 ns from 1000 to 3000 ns after a 1100 ns rst_n pulse)
 
+Hand-off views
+--------------
+
+``make handoff`` ran on the same build after the sign-off, from a clean
+checkout of c7ca6d5 (no flow input changed since 7fcf76d). The make ran the
+finish step's GDS merge and the density fill again before the views were
+written, and the views read the sign-off's parasitics of ``b11``:
+
+.. code-block:: text
+
+   handoff gds teq_chip, seal ring sealring_top, density fill on Activ, GatPoly and Metal1 to Metal5
+   handoff slow parasitics .../signoff_b11/parasitics/slow_1p08V_125C.spef, every routed net annotated
+   handoff netlist teq_chip.v without 14 physical masters
+   handoff pad map pads.txt, 61 pads
+   handoff scan chains, 11029 flops and latches found in the database
+   handoff constraints func.sdc flattened, read back alone with the slow SPEF, no warnings
+   HANDOFF: PASS 22 views in <b11>/handoff (every view built, none empty)
+
+``signoff run signoff/teq_chip.toml --release`` was not run, since four items
+stay pending (``signoff/pending``), and the chip is not signed off.
+
 The record was written again from ``b11`` after the run by ``signoff run
 signoff/teq_chip.toml -D build=<b11> --only
 bench,size,placement,routing,power,ir,slack,clocks,sdc,exceptions,constrained
