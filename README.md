@@ -21,12 +21,16 @@ and in the routing channel between the columns.
 The design is **not signed off**. Run `b11` was built from a clean build
 folder through routing and a routed repair stage, and `make signoff` ran the
 complete `signoff run signoff/teq_chip.toml` on it and the project's own
-checks. The sign-off command ended with **SIGNOFF OPEN** (26 passed; open: slack, electrical, record), every failing item being on the pending list, and the project's checks passed except the clock skew check of `scripts/check_final.py`. The items that still fail are small: one hold endpoint at
+checks. The sign-off command ended with **SIGNOFF OPEN** (26 passed; open:
+slack, electrical, record), every failing item being on the pending list,
+and the project's checks passed except the clock skew check of
+`scripts/check_final.py`. What still fails is small: one hold endpoint at
 the fast corner (-0.041 ns), four capture-mode setup endpoints in the output
-stage (-0.93 ns), slew and capacitance at a few macro pins (12 and 9 pins at
-the slow corner), the skew of the core clock tree against its budget, and the
-record of the main figures. Each stands in `signoff/pending` with its figure
-and cause (runs/signoff.rst).
+stage (-0.93 ns), slew and capacitance at 21 macro pins at the slow corner,
+and the skew of the core clock tree against its budget. Each stands in
+`signoff/pending` with its figure and cause. The record of the main figures,
+which still held run `b9`'s, was written again from `b11` after the run
+(runs/signoff.rst).
 
 RTL freeze: the RTL was frozen at commit e842952 and changed twice since,
 each time with a reason from a routed timing report. At ee263a1 the BIST mask
