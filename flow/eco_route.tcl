@@ -7,6 +7,7 @@ source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_ROOT)/flow/repair_procs.tcl
 
 # Routed wires come from an extraction in a session of its own (eco_extract.tcl). OpenRCX in this
 # session would encode every wire anew, and the router would then read the access stubs at the
@@ -34,10 +35,9 @@ proc connections {net} {
   }
   return [lsort $names]
 }
-set masters {}
+set masters [cell_masters]
 set places {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [$inst getLocation]
 }
 set pins {}
@@ -58,22 +58,7 @@ repair_timing -setup -skip_buffer_removal -repair_tns $::env(TNS_END_PERCENT) -v
 set_false_path -hold -to [get_clocks {clk_div4 out_clk}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 
-# Only new and resized cells move. A resized cell keeps its origin and may overlap a neighbour until
-# it is legalized.
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $masters
 
 # nets on added, resized or moved cells, and nets whose pins changed, are routed again
 set dirty {}
@@ -120,12 +105,7 @@ check_placement
 write_db $::env(RESULTS_DIR)/5_route.odb
 
 # The new wires are extracted only once the database is written, for the same reason as above.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef $::env(OBJECTS_DIR)/5_4_eco_after_$corner.spef
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_after_$corner.spef
+dict for {corner file} [write_corner_spefs 5_4_eco_after] {
+  read_spef -corner $corner $file
 }
 report_state "after repair"

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/repair_procs.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/capture.sdc
@@ -14,27 +15,9 @@ puts "setup capture: before repair"
 report_worst_slack -max
 report_tns -max
 
-# only new and resized cells may move
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [[$inst getMaster] getName]
-  }
-}
+set masters [cell_masters]
 repair_timing -setup -setup_margin $::env(CAPTURE_SETUP_MARGIN) -verbose
-set fixed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $masters
 
 estimate_parasitics -placement
 puts "setup capture: after repair"

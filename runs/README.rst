@@ -165,6 +165,26 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 0 router violations; drc and lvs pass
      - 1,686,400 (52.9%)
      - back_end_5.rst
+   * - eco-b9
+     - 7fcf76d (scripts), on copies of ``b9``
+     - routed repair on a routed database, 4 threads
+     - -0.26 (flow's extraction, the scan hop)
+     -
+     - +0.02 (fast, func; ``b9``: -0.33)
+     -
+     - 3,112 to 0 router violations; the ``b7`` attempt's 660,705 traced to OpenRCX in the router's session
+     -
+     - back_end_5.rst
+   * - leaf-b10
+     - trial script, on ``b10``'s tree database
+     - leaf buffers moved to other tree nets, not adopted
+     -
+     -
+     -
+     -
+     -
+     - core clock spread 3.15 to 4.14 ns became 2.93 to 5.35 ns (placement parasitics)
+     - back_end_5.rst
    * - b11
      - 2be8c71, routed repair 7fcf76d
      - final GDS with density fill, sign-off at 4af6fea

@@ -133,8 +133,11 @@ them 644 to 0 on the macros and 5 to 0 on the pads) and left out of the
 flow, since the x offsets and the router's stubs stay and the repair does
 not need them.
 
-``flow/eco_extract.tcl`` extracts ``5_route.odb`` with the kit's rules at
-1.12 and 0.88 times nominal and never writes the database.
+``flow/eco_extract.tcl`` extracts ``5_route.odb`` with the flow's rules
+(``RCX_RULES``, the same file as the kit's OpenRCX rules) at 1.12 and 0.88
+times nominal and never writes the database. The extraction and the
+legalization that moves only new and resized cells are shared with the
+capture stage in ``flow/repair_procs.tcl`` (from the commit after a033946).
 ``flow/eco_route.tcl`` reads those files with the func constraints, removes
 the fill, opens an incremental global route, repairs slew and capacitance,
 setup and hold, legalizes with every unchanged cell locked, destroys the
@@ -273,3 +276,13 @@ Next steps: a routed repair pass in the capture mode and at the macro pins
 (the repair script reads one mode), balancing the gates on the routed or
 global-route clock wires, and moving the wrapper registers' leaf buffers
 into the north channels.
+
+The shared procedures were checked after the refactor. The new
+``eco_extract.tcl`` wrote SPEF files identical, apart from their headers, to
+the old script's on the routed database of ``b11``. The capture stage on a
+copy of ``b10``'s tree database read -0.89 ns before and +0.27 ns after its
+repair, as before, and legalized cleanly. ``eco_route.tcl`` ran end to end on
+a copy of ``b11``'s repaired database, a second pass that is not part of
+``b11``: 20 cells changed, 40 nets routed again, 0 router and antenna
+violations, and in its own view setup +0.09 ns, hold +0.10 ns, 12 slew and
+18 capacitance misses.

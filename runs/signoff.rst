@@ -34,8 +34,8 @@ two hours without ending.
      - 24 of 24, every run on the synthesized and the final netlist
    * - size, structure
      - pass
-     - 171,310 synthesized cells with the pads (80,500 logic cells); die
-       9.69 mm2 (goal 9.70 mm2)
+     - 80,919 logic cells, buffers and ties aside (ceiling 93,000), 11,076
+       registers; die 9.69 mm2 (goal 9.70 mm2)
    * - equiv, rtl
      - pass
      - rtl 7 of 7: every register and macro input compared with the RTL

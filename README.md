@@ -64,7 +64,7 @@ RTL is frozen at d7782c6.
 | Bench coverage | 90% of lines and branches | 277 of 277 items | `b11` sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b11` sign-off | met, survivors open |
 | Gate-level bench | every run on both netlists | 24 of 24 | `b11` sign-off | met |
-| Cells | about 31,000 (estimate) | about 80,500 logic cells (one butterfly); ceiling 93,000 | `b11` sign-off size | recorded |
+| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | `b11` sign-off size | recorded |
 
 Figures come from `make signoff` on run `b11` at commit 4af6fea (RTL
 d7782c6; flow at 2be8c71 through routing, the routed repair stage of
