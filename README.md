@@ -69,7 +69,11 @@ RTL is frozen at d7782c6.
 Figures come from `make signoff` on run `b11` at commit 4af6fea (RTL
 d7782c6; flow at 2be8c71 through routing, the routed repair stage of
 7fcf76d; the commits after 2be8c71 change no flow input other than that
-stage). The run records are `runs/back_end_5.rst` and `runs/signoff.rst`.
+stage). Commit 333faae later moved code that the repair stages shared into
+`flow/repair_procs.tcl`; the extraction files came out identical and the
+capture stage gave the same result (runs/back_end_5.rst), but no complete
+run has been made at that commit. The run records are `runs/back_end_5.rst`
+and `runs/signoff.rst`.
 
 ## Layout of the repository
 
