@@ -55,10 +55,14 @@ route: cts
 	$(MAKE) --no-print-directory $(BUILD)/logs/5_4_eco.done
 
 # Routed repair of slew, capacitance, setup and hold on the extracted wires: extraction in a session of
-# its own, then the repair and an incremental route in place
+# its own, then the repair and an incremental route in place. The second pass mends what the first
+# pass's rerouting moves. On run b11 one pass ended at -0.01 ns of hold in its own view and a second at
+# +0.10 ns.
 $(BUILD)/logs/5_4_eco.done: $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for pass in 1 2; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$pass || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_$$pass || exit 1; \
+	done
 	touch $@
 
 # The kit's seal ring, sized to the die, is merged into the final GDS. Its PCell takes w along y and

@@ -87,6 +87,46 @@ proc best_tap {taps x y wanted buffer_delay} {
   return $best
 }
 
+# Clock pins hang on a buffer of their own, which hangs on the ungated tree net whose arrival moves them
+# by the given error. The first call creates the buffer beside the pins; later calls move its input.
+proc retap {taps name iterms error dbu} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst ${name}_buffer]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set first [lindex $iterms 0]
+  if {$buffer eq "NULL"} {
+    set wanted [expr {[late_arrival [[$first getInst] getName]/[[$first getMTerm] getName]] - $error}]
+    set delay 0.3
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+    set clock_net [odb::dbNet_create $block $name]
+    $clock_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+    [$buffer findITerm X] connect $clock_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    set wanted [expr {[late_arrival [$buffer getName]/A] - $error}]
+    set delay 0.0
+    [$buffer findITerm A] disconnect
+  }
+  set tap [best_tap $taps [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $wanted $delay]
+  [$buffer findITerm A] connect [lindex $tap 0]
+  set index [lsearch -exact -index 0 $taps [lindex $tap 0]]
+  lset taps $index 2 [expr {[lindex $tap 2] + 1}]
+  return [list $taps [lindex $tap 0] [lindex $tap 1]]
+}
+
 set root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 
 # The tree builder hangs the six unit clock gates on a short tree of their own and builds a small tree
@@ -100,44 +140,54 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set buffer_delay 0.3
 foreach pass {1 2 3 4} {
   set taps [clock_taps $root $dbu]
   foreach gate $gates {
-    set clock [$gate findITerm CLK]
     set gated [register_arrivals [[$gate findITerm GCLK] getNet]]
     if {![llength $gated]} continue
     set error [expr {[median $gated] - $reference}]
     if {abs($error) < 0.05} continue
-
-    set name [string map {. _} [$gate getName]]_clock
-    set buffer [$block findInst ${name}_buffer]
-    lassign [$gate getLocation] x y
-    if {$buffer eq "NULL"} {
-      set wanted [expr {[late_arrival [$gate getName]/CLK] - $error}]
-      set delay $buffer_delay
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
-      set clock_net [odb::dbNet_create $block $name]
-      $clock_net setSigType CLOCK
-      $clock disconnect
-      $clock connect $clock_net
-      [$buffer findITerm X] connect $clock_net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    } else {
-      set wanted [expr {[late_arrival [$buffer getName]/A] - $error}]
-      set delay 0.0
-      [$buffer findITerm A] disconnect
-    }
-    set tap [best_tap $taps [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $wanted $delay]
-    [$buffer findITerm A] connect [lindex $tap 0]
-    set index [lsearch -exact -index 0 $taps [lindex $tap 0]]
-    lset taps $index 2 [expr {[lindex $tap 2] + 1}]
+    lassign [retap $taps [string map {. _} [$gate getName]]_clock [list [$gate findITerm CLK]] $error $dbu] taps net arrival
     puts [format "cts: pass %d gate %-28s gated median %.2f ns against %.2f ns, tap %s at %.2f ns" \
-      $pass [$gate getName] [median $gated] $reference [[lindex $tap 0] getName] [lindex $tap 1]]
+      $pass [$gate getName] [median $gated] $reference [$net getName] $arrival]
   }
   estimate_parasitics -placement
 }
+
+# The output stage runs on clk_div4 behind the divider and the test clock mux. With the
+# divider on a leaf of the tree the stage arrived 1.9 ns after the core registers at the slow corner in
+# run b11, and the delay cells that the paths from the core needed sat on the stage's own paths, which
+# capture times at the core period. The divider's register that drives the mux is hung where the stage
+# meets the core registers' median in function, and the mux's test input where it arrives with that
+# register's output.
+set mux [$block findInst u_core.u_div4_mux.u_mux]
+set stage_net [[$mux findITerm X] getNet]
+foreach iterm [[[$mux findITerm A0] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set divider [[$iterm getInst] findITerm CLK]
+  }
+}
+foreach pass {1 2 3} {
+  set taps [clock_taps $root $dbu]
+  set stage [median [register_arrivals $stage_net]]
+  set error [expr {$stage - $reference}]
+  if {abs($error) >= 0.05} {
+    lassign [retap $taps u_core_u_clk_div_clock [list $divider] $error $dbu] taps net arrival
+    puts [format "cts: pass %d divider, stage median %.2f ns against %.2f ns, tap %s at %.2f ns" \
+      $pass $stage $reference [$net getName] $arrival]
+  }
+  estimate_parasitics -placement
+  set error [expr {[late_arrival [$mux getName]/A1] - [late_arrival [$mux getName]/A0]}]
+  if {abs($error) >= 0.05} {
+    lassign [retap $taps u_core_u_div4_mux_clock [list [$mux findITerm A1]] $error $dbu] taps net arrival
+    puts [format "cts: pass %d mux test input %.2f ns off the divider output, tap %s at %.2f ns" \
+      $pass $error [$net getName] $arrival]
+  }
+  estimate_parasitics -placement
+}
+puts [format "cts: output stage median %.2f ns, mux inputs %.2f and %.2f ns, core registers %.2f ns" \
+  [median [register_arrivals $stage_net]] [late_arrival [$mux getName]/A0] [late_arrival [$mux getName]/A1] \
+  [median [register_arrivals $root]]]
 
 # buffers of the gates' old tree that now drive nothing
 set removed 1

@@ -48,6 +48,47 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# The macros' slow Liberty allows 64 fF on a data output and 0.595 ns at an input. repair_design buffers
+# such a net along its wire, which in run b11 left up to 90 fF on u_spec0's outputs and 0.86 ns at
+# u_llr's addresses. A macro pin over its limit less the flow's margins gets a buffer just outside the
+# macro's edge beside the pin, so that the pin sees only that stub.
+set cap_limit [expr {64e-15 * (1.0 - $::env(CAP_MARGIN) / 100.0)}]
+set slew_limit [expr {0.595 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set sta_net [get_nets -of_objects $pin]
+    if {[$iterm isOutputSignal]} {
+      set capacitance 0.0
+      foreach scene [sta::scenes] {
+        set capacitance [expr {max($capacitance, [$sta_net capacitance $scene max])}]
+      }
+      if {$capacitance <= $cap_limit} continue
+      set loads {}
+    } else {
+      if {[get_property $pin slew_max] <= $slew_limit} continue
+      set loads [list $pin]
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+      set y [expr {[$box yMin] - 2 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + 2 * $dbu}]
+    }
+    set name [string map {. _ / _ [ _ ] {}} [$inst getName]_[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $sta_net] {*}[expr {[llength $loads] ? [list -load_pins $loads] : {}}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_buffer -net_name $name
+    incr pin_buffers
+  }
+}
+puts "eco: $pin_buffers macro pins given a buffer"
+
 # repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -skip_buffer_removal -repair_tns $::env(TNS_END_PERCENT) -verbose

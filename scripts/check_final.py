@@ -240,7 +240,7 @@ TREE_LINE = re.compile(r"clock_report \w+ tree (\w+) (rise|fall) from \S+: (\d+)
                        r"median (\S+) ns, skew (\S+) ns")
 REGISTERS_LINE = re.compile(r"clock_report \w+ registers: (\d+) clock pins, (\d+) without a clock arrival")
 MACRO_LINE = re.compile(r"clock_report \w+ macro (\S+) on \w+: clock pins \S+ ns, \d+ registers at \S+ ns mean, advance (\S+) ns")
-OTHER_LINES = re.compile(r"clock_report \w+ (parasitics |macro clock pins on |branch )")
+OTHER_LINES = re.compile(r"clock_report \w+ (parasitics |macro clock pins on |branch |divider )")
 
 
 def clock_corner(corner, returncode, output):

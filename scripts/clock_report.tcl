@@ -147,6 +147,25 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# The register that drives the clock mux is the source of clk_div4 and is tapped ahead of the tree on
+# purpose, so it is reported apart.
+set dividers {}
+set divided [get_clocks -quiet clk_div4]
+if {$divided ne ""} {
+  set mux [sta::sta_to_db_inst [get_cells -of_objects [lindex [get_property $divided sources] 0]]]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "S" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_*df* [[[$other getInst] getMaster] getName]]} {
+        dict set dividers [[$other getInst] getName] {}
+      }
+    }
+  }
+  if {![dict size $dividers]} {
+    puts "clock_report $corner: no register drives the clk_div4 mux"
+  }
+}
+
 # register clock pins, by tree and by clock gate
 set register_pins {}
 set branch_pins {}
@@ -160,6 +179,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set found [insertions $pin]
   if {![dict size $found]} {
     lappend unclocked [get_full_name $pin]
+    continue
+  }
+  if {[dict exists $dividers [$inst getName]]} {
+    dict set dividers [$inst getName] $found
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -233,6 +256,14 @@ foreach clock $clocks {
     set values [dict get $macro_pins $clock]
     puts [format "clock_report %s macro clock pins on %s: %d pins, insertion %.3f to %.3f ns" \
       $corner $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
+dict for {name found} $dividers {
+  foreach {clock arrival} $found {
+    set values [lmap pair [dict get $register_pins "$clock rise"] {lindex $pair 0}]
+    puts [format "clock_report %s divider %s on %s: insertion %.3f ns, tree median %.3f ns" \
+      $corner $name $clock [lindex $arrival 1] [median $values]]
   }
 }
 
