@@ -350,9 +350,9 @@ Skew budget
 The skew of a tree is the spread of insertion delay over its register clock
 pins, counted from the clock's source (the pad, or the output of
 ``u_div4_mux`` for ``clk_div4``). The ``clk`` tree includes every register
-behind the six clock gates. Macro clock pins are left out, because they are
-tapped ahead of their registers on purpose and are reported with that
-advance. The two ``tdo`` registers on the falling edge of ``tck`` form a
+behind the six clock gates. Macro clock pins and the divider register that
+drives ``u_div4_mux`` are left out, because they are tapped ahead of their
+neighbours on purpose, and are reported with their own insertion. The two ``tdo`` registers on the falling edge of ``tck`` form a
 group of their own, because a path between the two edges has half a period
 of hold margin.
 
@@ -483,6 +483,29 @@ buffers of the builder's short tree that then drive nothing are removed. The
 macro taps and the repair follow on the balanced tree. On the tree of run
 ``b9``, with placement parasitics, the branch medians moved from 2.38 to
 3.45 ns to 3.49 to 3.71 ns against 3.70 ns for the ungated registers.
+
+Output tree
+~~~~~~~~~~~
+
+The ``clk_div4`` registers sit behind the divider register
+``u_clk_div.count_q[1]``, the mux and a tree of three levels. With the
+divider on a leaf of the ``clk`` tree, as the tree builder puts it, the
+output stage arrives one full tree later than the core registers (4.8 ns
+against 2.9 ns at the slow corner in run ``b11``). Hold from the core into
+the stage then needs delay cells, and the repair puts them on the stage's
+own selection paths, which the capture mode times at the core period (the
+-0.93 ns capture miss of ``b11``).
+
+``flow/cts_post.tcl`` therefore hangs the divider register, through a
+buffer of its own, on the ungated tree net at which the stage's median
+arrival meets the median of the ungated registers, by the same procedure
+as the gates. The mux's test input is then moved to the net at which it
+arrives together with the divider's output, so that the stage lands at the
+same place in the shift and capture modes. The divider register is left out
+of the ``clk`` skew, like the macro clock pins, and the clock report lists
+its insertion against the tree median. Its paths to the register beside it
+(``port_update``) and to the next flop of its chain get the usual hold
+repair.
 
 Scan
 ----

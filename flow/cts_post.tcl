@@ -38,8 +38,9 @@ proc clock_taps {root dbu} {
         lappend queue [$output getNet]
       }
     }
-    # the gates' own feeds are no taps
-    if {$driver eq "NULL" || [string match *_clock_buffer [[$driver getInst] getName]]} continue
+    # the project's own feeds are no taps
+    if {$driver eq "NULL" || [string match *_clock_buffer [[$driver getInst] getName]]
+        || [string match *_clock_tap [[$driver getInst] getName]]} continue
     set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
     lassign [$driver getAvgXY] found x y
     lappend taps [list $net [late_arrival $name] $loads [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -87,8 +88,30 @@ proc best_tap {taps x y wanted buffer_delay} {
   return $best
 }
 
+# A feed buffer reaches its tree net through a second buffer beside the net's driver, so that the tree
+# sees a short stub. Hung straight on the tree, the macro feeds put 0.44 pF on a second-level net in run
+# b11 and delayed every register below it by up to 0.6 ns.
+proc hang {buffer tap dbu} {
+  set block [ord::get_db_block]
+  lassign $tap net arrival loads x y
+  regsub {_buffer$} [$buffer getName] {_tap} name
+  set tap_buffer [$block findInst $name]
+  if {$tap_buffer eq "NULL"} {
+    set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set feed [odb::dbNet_create $block ${name}_feed]
+    $feed setSigType CLOCK
+    [$tap_buffer findITerm X] connect $feed
+    [$buffer findITerm A] connect $feed
+  } else {
+    [$tap_buffer findITerm A] disconnect
+  }
+  [$tap_buffer findITerm A] connect $net
+  $tap_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $tap_buffer setPlacementStatus PLACED
+}
+
 # Clock pins hang on a buffer of their own, which hangs on the ungated tree net whose arrival moves them
-# by the given error. The first call creates the buffer beside the pins; later calls move its input.
+# by the given error. The first call creates the buffers; later calls move the tap buffer's input.
 proc retap {taps name iterms error dbu} {
   set block [ord::get_db_block]
   set buffer [$block findInst ${name}_buffer]
@@ -104,7 +127,7 @@ proc retap {taps name iterms error dbu} {
   set first [lindex $iterms 0]
   if {$buffer eq "NULL"} {
     set wanted [expr {[late_arrival [[$first getInst] getName]/[[$first getMTerm] getName]] - $error}]
-    set delay 0.3
+    set delay 0.45
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
     set clock_net [odb::dbNet_create $block $name]
     $clock_net setSigType CLOCK
@@ -116,12 +139,11 @@ proc retap {taps name iterms error dbu} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   } else {
-    set wanted [expr {[late_arrival [$buffer getName]/A] - $error}]
+    set wanted [expr {[late_arrival ${name}_tap/A] - $error}]
     set delay 0.0
-    [$buffer findITerm A] disconnect
   }
   set tap [best_tap $taps [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $wanted $delay]
-  [$buffer findITerm A] connect [lindex $tap 0]
+  hang $buffer $tap $dbu
   set index [lsearch -exact -index 0 $taps [lindex $tap 0]]
   lset taps $index 2 [expr {[lindex $tap 2] + 1}]
   return [list $taps [lindex $tap 0] [lindex $tap 1]]
@@ -212,16 +234,16 @@ foreach gate $gates {
 }
 set taps [clock_taps $root $dbu]
 
-# Each macro gets a buffer of its own next to the registers at its pins. The buffer hangs on the tree
-# net whose arrival lies MACRO_CLOCK_ADVANCE ahead of those registers, since the macro inputs hold
-# about 1 ns at the slow corner against a register clock-to-output of 0.3 ns. A near net wins over a far
-# one by 0.5 ns per mm, and a net that already drives eight pins is never chosen.
+# Each macro gets a buffer of its own next to the registers at its pins. The buffer hangs, through a tap
+# buffer, on the tree net whose arrival lies MACRO_CLOCK_ADVANCE ahead of those registers, since the
+# macro inputs hold about 1 ns at the slow corner against a register clock-to-output of 0.3 ns. A near
+# net wins over a far one by 0.5 ns per mm, and a net that already drives eight pins is never chosen.
 set pins_of {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst iterm
   dict lappend pins_of [$inst getName] $iterm
 }
-set buffer_delay 0.45
+set buffer_delay 0.6
 dict for {macro iterms} $pins_of {
   set inst [$block findInst $macro]
   set arrivals {}
@@ -263,8 +285,8 @@ dict for {macro iterms} $pins_of {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
   set clock_net [odb::dbNet_create $block $name]
   $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $clock_net
+  hang $buffer $best $dbu
   foreach iterm $iterms {
     $iterm connect $clock_net
   }
