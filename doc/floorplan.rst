@@ -325,8 +325,8 @@ clock pins before the tree is built, so that the builder balances the
 registers alone. ``flow/cts_post.tcl`` then gives each macro a buffer
 (``sg13g2_buf_8``) of its own, placed at the mean position of the registers
 on the macro's pins, and hangs it on the tree net whose slow-corner arrival
-lies ``MACRO_CLOCK_ADVANCE`` = 1.0 ns plus the buffer's delay (0.45 ns,
-estimate) ahead of the mean arrival at those registers. A net that already
+lies ``MACRO_CLOCK_ADVANCE`` = 1.0 ns plus the delay of the buffer and its
+tap buffer (0.6 ns, estimate) ahead of the mean arrival at those registers. A net that already
 drives eight pins is never chosen, and a near net wins over a far one by 0.5
 ns per mm. The script prints the advance that it reaches for each macro, and
 setup and hold repair follow on the built tree with a hold margin of 0.1 ns.
@@ -480,7 +480,15 @@ with eight loads is never chosen, and a near net wins over a far one by
 0.5 ns per mm. Three more passes measure the result and move the buffer's
 input to a better net where a branch is still more than 0.05 ns off. The
 buffers of the builder's short tree that then drive nothing are removed. The
-macro taps and the repair follow on the balanced tree. On the tree of run
+macro taps and the repair follow on the balanced tree.
+
+Every feed buffer that the script adds, for a gate, the divider or a macro,
+reaches its tree net through a second buffer (``*_clock_tap``) placed beside
+the net's driver, so that the tree net carries a short stub and the long wire
+hangs on the project's own buffer. Hung straight on the tree, the four macro
+feeds on one second-level net of run ``b11`` gave it 0.44 pF, and every
+register below that net arrived up to 0.6 ns late, which formed the late end
+of the core tree. On the tree of run
 ``b9``, with placement parasitics, the branch medians moved from 2.38 to
 3.45 ns to 3.49 to 3.71 ns against 3.70 ns for the ungated registers.
 

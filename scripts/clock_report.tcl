@@ -263,7 +263,7 @@ dict for {name found} $dividers {
   foreach {clock arrival} $found {
     set values [lmap pair [dict get $register_pins "$clock rise"] {lindex $pair 0}]
     puts [format "clock_report %s divider %s on %s: insertion %.3f ns, tree median %.3f ns" \
-      $corner $name $clock [lindex $arrival 1] [median $values]]
+      $corner [string map {\\ {}} $name] $clock [lindex $arrival 1] [median $values]]
   }
 }
 
