@@ -89,9 +89,22 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $pin_buffers macro pins given a buffer"
 
-# repair
+# Nets that a repair creates have no parasitics in this session (EST-0027), so repair_design sizes its
+# new buffers as if they drove no wire. In run b12 it left an sg13g2_buf_1 on 0.49 pF of routed wire
+# (a 3 ns slew), and the second pass split that net again with more of them (-1.13 ns). Its new buffers
+# are therefore given at least sg13g2_buf_4, and setup is repaired by sizing alone, which keeps every
+# net and its extracted wires.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -skip_buffer_removal -repair_tns $::env(TNS_END_PERCENT) -verbose
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+    incr upsized
+  }
+}
+puts "eco: $upsized new buffers of repair_design raised to sg13g2_buf_4"
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns $::env(TNS_END_PERCENT) -verbose
 
 # With both corners loaded the divided clocks take the slow latency up to their divider at the fast
 # corner too (out_clk -5.5 ns on run b9, where sign-off reads -0.16 ns), so their hold stays with the

@@ -195,6 +195,26 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 0 router violations after the repair
      - 1,688,300 (52.9%)
      - back_end_5.rst, signoff.rst
+   * - taps-b11
+     - 16b9485, 0e19088, on ``b11``'s placement
+     - tree step and fast hold stage
+     - capture at ``out_data[3]`` +2.49 (b11's tree: +0.33)
+     -
+     - fast hold stage: 2 endpoints in func, none in capture (b11: 14 and 8)
+     -
+     -
+     - core clock spread about 0.95 ns, then 0.888 ns with tap buffers (placement parasitics)
+     - back_end_6.rst
+   * - eco-b11
+     - 16b9485, on a copy of ``b11``'s routed database
+     - routed repair pass with macro pin buffers
+     - +0.08 (its own view)
+     -
+     - +0.10 (its own view)
+     -
+     - 0 router and 0 antenna violations; 94 macro pins buffered, slew and capacitance left only at the output pads
+     -
+     - back_end_6.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command, written by
 ``signoff run signoff/teq_chip.toml -D build=<b11> --only
