@@ -472,17 +472,13 @@ Open items
 
 The design is not signed off. ``signoff/pending`` holds every item that
 sign-off still misses, with its figure, and the README gives the state of
-every target and the open items of verification. The items below concern
-integration and are open as of run ``b11``:
+every target and the open items of verification. Sign-off timing, slew and
+capacitance are met in every mode in run ``b12``. The items below concern
+integration and are open as of that run:
 
-* Hold at the fast corner on one endpoint (-0.041 ns,
-  ``u_fe.u_loop.spec1_req[80]`` to ``u_spec1.din_q[16]``) in every mode.
-* Capture-mode setup in the output stage (-0.930 ns on 4 endpoints). It
-  bears on the at-speed test of that stage only.
-* Slew and capacitance at 21 macro pins at the slow corner (``u_llr``
-  address pins and ``u_spec0`` data outputs).
 * The core clock tree's skew is over the budget of the floorplan document
-  (1.328 ns at the slow corner against 0.700 ns).
+  (1.108 ns at the slow corner against 0.700 ns). Sign-off hold is met
+  with it, and the hold cells stay under the 8% limit.
 * The IDCODE manufacturer field is 0 and needs a JEDEC code and a new
   netlist (interface specification, TAP).
 * The kit's DRC deck passes two wide TopMetal2 lines 4 um apart, which rule

@@ -215,14 +215,24 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 0 router and 0 antenna violations; 94 macro pins buffered, slew and capacitance left only at the output pads
      -
      - back_end_6.rst
+   * - b12
+     - 16b9485, tree and routing 0e19088, routed repair b5fd639
+     - final GDS with density fill, sign-off at ee3d724
+     - +0.045 (sign-off, every mode)
+     - 0
+     - +0.078 (sign-off, fast)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 1,681,300 (52.8%)
+     - back_end_6.rst, signoff.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command, written by
-``signoff run signoff/teq_chip.toml -D build=<b11> --only
-bench,size,placement,routing,power,ir,slack,clocks,sdc,exceptions,constrained --record``
-on run ``b11``.
+``signoff run signoff/teq_chip.toml -D build=<b12> --only
+bench,size,placement,routing,power,ir,slack,clocks,sdc,exceptions,constrained,electrical --record``
+on run ``b12``, before its ``make signoff``.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from run
-``b11``). ``routed_wires.png`` is the flow's final routing picture of run
-``b11`` (``reports/final_routing.webp.png``)
+``b12``). ``routed_wires.png`` is the flow's final routing picture of run
+``b12`` (``reports/final_routing.webp.png``)
 reduced with ``convert -resize 600x -colors 64``.

@@ -104,3 +104,122 @@ Run ``b12`` was built from a clean build folder on 8 threads. Synthesis,
 floorplan and placement ran at 16b9485; the run was stopped as the tree
 step began and continued at 0e19088, which adds the tap buffers. No input
 of the earlier stages differs between the two commits.
+
+The tree step on ``b12``'s placement gave the same figures as the trial, and
+global routing ended with no overflow, setup at +0.108 ns and hold at
++0.100 ns in the flow's view. The core tree at that stage, with global-route
+parasitics at the slow corner:
+
+.. code-block:: text
+
+   b11  clk rise: 10758 registers, insertion 2.856 to 4.485 ns, median 3.293 ns, skew 1.629 ns
+   b12  clk rise: 10758 registers, insertion 2.860 to 4.184 ns, median 3.277 ns, skew 1.323 ns
+
+The second-level nets now carry 0.05 to 0.07 pF. The late end is still the
+wrapper registers of ``u_work1``, now behind third- and fourth-level nets of
+the builder's own tree whose wires run round the north macros (0.27 to
+0.32 ns a buffer where the others take 0.12 ns).
+
+The first routed repair of ``b12`` ran at 8b9975a and was not
+kept. Detailed routing ended with 0 violations; the first pass buffered
+123 macro pins and repaired setup from -1.95 ns to +0.06 ns in its own view,
+but its rerouted result read -0.35 ns, and the second pass left -1.13 ns on
+three MBIST mismatch registers:
+
+.. code-block:: text
+
+   ^ place36843/X  (sg13g2_buf_4)  0.169 pF  0.282 ns   5.818
+   ^ wire43243/X   (sg13g2_buf_2)  0.260 pF  0.825 ns   6.623   first pass, then resized
+   ^ fanout43313/X (sg13g2_buf_1)  0.055 pF  0.354 ns   7.369   second pass
+   ^ wire43315/X   (sg13g2_buf_1)  0.190 pF  1.201 ns   8.405   second pass
+   ^ wire43314/X   (sg13g2_buf_1)  0.160 pF  1.012 ns   9.543   second pass
+     -1.133 ns  slack (VIOLATED) at u_core.u_mbist.mismatch_q[4]
+
+Nets that a repair creates have no parasitics in the repair's session
+(EST-0027), so ``repair_design`` sized its new buffers as if they drove no
+wire; the first pass's ``wire43243`` drove 0.49 pF of routed wire with a
+3.07 ns slew. Reading the extraction over placement estimates, so that new
+nets get an estimate, stops OpenROAD (EST-0104, inconsistent parasitics
+state). The repair now raises every new buffer of ``repair_design`` to at
+least ``sg13g2_buf_4`` and repairs setup by sizing and pin swaps alone, so
+that no net loses its extracted wires. The routed repair of ``b12`` was run
+again from the detailed route (``5_3_fillcell.odb``) at b5fd639.
+
+The second routed repair of ``b12`` (b5fd639), in its own view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Macro pins buffered
+     - Cells changed, nets rerouted
+     - Setup (ns)
+     - Hold (ns)
+     - Slew and capacitance misses
+   * - before
+     -
+     -
+     - -1.95
+     - -0.93 (clk_div4 paths, not repaired here)
+     - 35 and 50
+   * - 1
+     - 123
+     - 216, 447
+     - +0.04
+     - +0.04
+     - 9 and 9 (the output pads)
+   * - 2
+     - 9
+     - 12, 24
+     - +0.03
+     - +0.10
+     - 9 and 9 (the output pads)
+
+Both passes routed with 0 router and 0 antenna violations. The first
+pass's ``repair_design`` raised 13 new buffers to ``sg13g2_buf_4``.
+
+Sign-off of ``b12``
+-------------------
+
+``make signoff`` at ee3d724 ended with ``SIGNOFF PASS teq_chip: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` (runs/signoff.rst). The
+project's checks pass except the core clock skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``b11``
+     - ``b12``
+   * - Setup, worst mode, slow (ns)
+     - -0.930 (capture)
+     - +0.045 (func and capture)
+   * - Hold, worst mode, fast (ns)
+     - -0.041
+     - +0.078
+   * - Slew and capacitance items failing
+     - 12 and 9
+     - 0 and 0
+   * - Core clock skew, slow / typical / fast (ns)
+     - 1.328 / 0.916 / 0.680
+     - 1.108 / 0.796 / 0.621
+   * - Core clock insertion at slow (ns)
+     - 2.525 to 3.854
+     - 2.513 to 3.621
+   * - Hold cells
+     - 2,931 (2.87%)
+     - 2,363 (2.32%)
+   * - Cell area (um2)
+     - 1,688,300
+     - 1,681,300
+   * - Power over the peak window (mW)
+     - 76.8
+     - 77.1
+
+The core clock skew stays over its budget after the fourth attempt, the tap
+buffers, which took 0.22 ns off it at the slow corner. Its late end is
+still the wrapper registers of ``u_work1`` and ``u_spec1``, whose tree nets
+run round the north macros where the tree builder's estimate ran straight.
+A fifth way would balance on the global route's clock wires, after the
+router has shown the detours; it was not tried. Sign-off hold is met with
+this skew, and the hold cells are 2.32% of the cell area.

@@ -11,26 +11,25 @@ clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
 <img src="runs/routed_wires.png" width="420" alt="routed chip">
 
-The routed chip of run `b11` (runs/back_end_5.rst): sample macros in two
+The routed chip of run `b12` (runs/back_end_6.rst): sample macros in two
 columns at the bottom, FFT, spectrum and channel-estimate macros in two
 columns at the top, the LLR macro on the east side, logic in the central band
 and in the routing channel between the columns.
 
 ## Status
 
-The design is **not signed off**. Run `b11` was built from a clean build
-folder through routing and a routed repair stage, and `make signoff` ran the
-complete `signoff run signoff/teq_chip.toml` on it and the project's own
-checks. The sign-off command ended with **SIGNOFF OPEN** (26 passed; open:
-slack, electrical, record), every failing item being on the pending list,
-and the project's checks passed except the clock skew check of
-`scripts/check_final.py`. What still fails is small: one hold endpoint at
-the fast corner (-0.041 ns), four capture-mode setup endpoints in the output
-stage (-0.93 ns), slew and capacitance at 21 macro pins at the slow corner,
-and the skew of the core clock tree against its budget. Each stands in
-`signoff/pending` with its figure and cause. The record of the main figures,
-which still held run `b9`'s, was written again from `b11` after the run
-(runs/signoff.rst).
+The sign-off command passes, and the design is **not signed off** as a
+whole, because one of the project's own checks fails. Run `b12` was built
+from a clean build folder through routing and the routed repair stage, and
+`make signoff` ran the complete `signoff run signoff/teq_chip.toml` on it and
+the project's own checks. The sign-off command ended with **SIGNOFF PASS**
+(30 passed; not applicable: frozen, rebuilt, levels, faults): setup, hold,
+slew and capacitance are met in every mode at every corner, and DRC and LVS
+pass on the filled GDS. The check that fails is the skew of the core clock
+tree against the budget that doc/floorplan.rst derives (1.108 ns at the slow
+corner against 0.700 ns), after four recorded attempts, so `make signoff`
+exits with an error. It stands in `signoff/pending` with its figure and
+cause.
 
 RTL freeze: the RTL was frozen at commit e842952 and changed twice since,
 each time with a reason from a routed timing report. At ee263a1 the BIST mask
@@ -41,39 +40,36 @@ RTL is frozen at d7782c6.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Iterations per data block | 5 at least | 5 | sign-off bench, `b11` sign-off (RTL d7782c6) | met |
+| Iterations per data block | 5 at least | 5 | sign-off bench, `b12` sign-off (RTL d7782c6) | met |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | sign-off bench, d7782c6 | met |
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | func, shift, mbist, jtag met; capture -0.930 ns on 4 endpoints in the output stage | `b11` sign-off | open |
-| Hold, every corner, 50 ps | 0 ns in every mode | -0.041 ns at the fast corner on one endpoint in every mode; typical and slow met; output hold met | `b11` sign-off | open |
-| Modes func, shift, capture, mbist, jtag | all closed | all timed at slow, typical and fast; open as above | `b11` sign-off | open |
-| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | `b11` sign-off | met |
-| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | `b11` sign-off clocks | met |
-| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 1.328 / 0.916 / 0.680 ns; adc_clk, clk_div4 and tck within budget | `scripts/check_final.py`, `b11` | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 12 slew and 9 capacitance pins at the slow corner, all at macro pins | `b11` sign-off electrical | open |
-| Core utilization | 53% | 52.9% | `scripts/check_final.py`, `b11` | met |
-| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | `scripts/check_final.py`, `b11` | met |
-| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,300 um2 | `b11` sign-off goals | met |
-| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | `scripts/check_final.py`, `scripts/scan_sim.py`, `b11` | met |
-| Hold buffers | under 8% of cell area | 2.87% (2,931 cells) | `scripts/check_final.py`, `b11` | met |
-| Static IR drop | 1.6% at the peak workload | VDD 0.34% (4.1 mV), VSS 0.36% (4.4 mV) at 76.8 mW over the peak window, fed at the six pads of each rail | `b11` sign-off power and ir | met |
-| TM2.bR spacing | 5 um beside wide lines | 0 violations | `scripts/check_tm2.py`, `b11` filled GDS | met |
-| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | `scripts/mbist_sim.py`, `b11` | met |
-| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b11` | met |
-| RTL proof of the final netlist | every register | 7 of 7 items | `b11` sign-off rtl | met |
-| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | `b11` sign-off | met |
-| Bench coverage | 90% of lines and branches | 277 of 277 items | `b11` sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b11` sign-off | met, survivors open |
-| Gate-level bench | every run on both netlists | 24 of 24 | `b11` sign-off | met |
-| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | `b11` sign-off size | recorded |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.045 ns (worst of all modes) | `b12` sign-off | met |
+| Hold, every corner, 50 ps | 0 ns in every mode | +0.078 ns (worst of all modes and corners); output hold met | `b12` sign-off | met |
+| Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 slack items at slow, typical and fast | `b12` sign-off | met |
+| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | `b12` sign-off | met |
+| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | `b12` sign-off clocks | met |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 1.108 / 0.796 / 0.621 ns; adc_clk, clk_div4 and tck within budget | `scripts/check_final.py`, `b12` | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | `b12` sign-off electrical | met |
+| Core utilization | 53% | 52.8% | `scripts/check_final.py`, `b12` | met |
+| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | `scripts/check_final.py`, `b12` | met |
+| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,300 um2 | `b12` sign-off goals | met |
+| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | `scripts/check_final.py`, `scripts/scan_sim.py`, `b12` | met |
+| Hold buffers | under 8% of cell area | 2.32% (2,363 cells) | `scripts/check_final.py`, `b12` | met |
+| Static IR drop | 1.6% at the peak workload | VDD 0.36% (4.3 mV), VSS 0.37% (4.5 mV) at 77.1 mW over the peak window, fed at the six pads of each rail | `b12` sign-off power and ir | met |
+| TM2.bR spacing | 5 um beside wide lines | 0 violations | `scripts/check_tm2.py`, `b12` filled GDS | met |
+| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | `scripts/mbist_sim.py`, `b12` | met |
+| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b12` | met |
+| RTL proof of the final netlist | every register | 7 of 7 items | `b12` sign-off rtl | met |
+| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | `b12` sign-off | met |
+| Bench coverage | 90% of lines and branches | 277 of 277 items | `b12` sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b12` sign-off | met, survivors open |
+| Gate-level bench | every run on both netlists | 24 of 24 | `b12` sign-off | met |
+| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | `b12` sign-off size | recorded |
 
-Figures come from `make signoff` on run `b11` at commit 4af6fea (RTL
-d7782c6; flow at 2be8c71 through routing, the routed repair stage of
-7fcf76d; the commits after 2be8c71 change no flow input other than that
-stage). Commit 333faae later moved code that the repair stages shared into
-`flow/repair_procs.tcl`; the extraction files came out identical and the
-capture stage gave the same result (runs/back_end_5.rst), but no complete
-run has been made at that commit. The run records are `runs/back_end_5.rst`
-and `runs/signoff.rst`.
+Figures come from `make signoff` on run `b12` at commit ee3d724 (RTL
+d7782c6). The build's synthesis, floorplan and placement ran at 16b9485, its
+tree step and routing at 0e19088 and its routed repair at b5fd639; no flow
+input changed between b5fd639 and ee3d724. The run records are
+`runs/back_end_6.rst` and `runs/signoff.rst`.
 
 ## Layout of the repository
 
@@ -95,8 +91,8 @@ and `runs/signoff.rst`.
 ## Running
 
 CI (`bash .ci/run` from a fresh clone with an empty HOME) passed at commit
-7fcf76d in 25 min 5 s, on a machine that was routing another build at the
-same time.
+ee3d724 in 13 min 56 s, on a machine that was running a sign-off and the
+hand-off views at the same time.
 
 The test command, which CI runs, is
 
@@ -110,9 +106,9 @@ supplies), `signoff run --early` on the placed database, and the floorplan
 check `scripts/check_floorplan.py`.
 
 `make signoff` builds `build/teq_chip` from the checkout to the final GDS
-with density fill (about two hours on 8 threads, the routed repair
-included) and runs the sign-off command (about 70 minutes) and the
-project's own checks: `scripts/check_final.py` (utilization, aspect ratio,
+with density fill (about two and a half hours on 8 threads, both routed
+repair passes included) and runs the sign-off command (40 minutes on run
+`b12`) and the project's own checks: `scripts/check_final.py` (utilization, aspect ratio,
 chains, hold-buffer area, clock insertion and skew of each tree at three
 corners, macro clock advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
 `scripts/mbist_sim.py` and `scripts/reset_xsim.py`. `make handoff`, run after
@@ -130,27 +126,19 @@ never committed.
 
 ## Open items
 
-The items that fail stand in `signoff/pending`. In order of weight:
+The item that fails stands in `signoff/pending`. Open, in order of weight:
 
 - Core clock skew. The tree builder builds one deep tree for the ungated
-  registers and a shallow one behind each of the six unit clock gates. The
-  flow now feeds each gate from the ungated tree where its branch meets the
-  ungated median (placement estimate), which took the spread at the slow
-  corner from 1.76 to 3.59 ns (`b9`) to 2.53 to 3.85 ns (`b11`), but the ungated tree alone
-  spreads about 1 ns after routing and the budget of doc/floorplan.rst is
-  0.70 ns. Balancing the leaf buffers (tried on `b10`) made it worse. The
-  hold cells that the skew calls for are 2.9% of the cell area (limit 8%).
-- Hold at one endpoint, -0.041 ns at the fast corner
-  (`u_fe.u_loop.spec1_req[80]` to `u_spec1.din_q[16]`, a gated fe branch
-  0.49 ns ahead of the ungated register), left by the routed repair.
-- Capture-mode setup in the output stage, -0.93 ns on 4 endpoints. The
-  flow times that stage behind the divider (34.7 ns) and its capture stage
-  with placement wires; the routed repair reads the func constraints only.
-- Slew at 12 macro address pins of `u_llr` and capacitance at 9 data output
-  pins of `u_spec0` at the slow corner, against the macros' own limits
-  (0.595 ns, 64 fF).
-- The record of the main figures (`runs/signoff.csv`) was written from run
-  `b9` before this run; it is written again from `b11`.
+  registers and a shallow one behind each of the six unit clock gates, and
+  estimates its wires without the detours round the north macros. The flow
+  feeds each gate, the divider and each macro from the ungated tree through
+  tap buffers of its own (doc/floorplan.rst), which took the spread at the
+  slow corner from 1.76 to 3.59 ns (`b9`) to 2.51 to 3.62 ns (`b12`). The late
+  end is the wrapper registers of `u_work1` and `u_spec1`, behind tree nets
+  that run round the north macros. Four attempts are recorded
+  (runs/back_end_5.rst, runs/back_end_6.rst). The hold cells that the skew
+  calls for are 2.3% of the cell area (limit 8%), and sign-off hold is
+  met.
 - The output bus registers are on the core clock with a multicycle to
   `out_clk`, backed by a bench assertion; a second divider flop one core
   cycle after `clk_div4` would give the same pin timing with no exception
@@ -165,6 +153,9 @@ The items that fail stand in `signoff/pending`. In order of weight:
   (words before the first sync), `samp_top` (a request bit) and the ADC toggle
   synchronizer. tb/README.rst gives, for each, why no stimulus at the pins or
   registers can show it; none has a killing test.
+- The routed repair sizes its new buffers by rule, since the nets that a
+  repair creates have no parasitics in its session; its second pass and the
+  sign-off read them on extracted wires (runs/back_end_6.rst).
 - Macro and pad pins lie off the routing tracks in x (the SRAM pin pitch is
   no multiple of the track pitch). The routed repair works with them, and
   snapping y and the north and south pads was checked on a floorplan but is
