@@ -13,10 +13,10 @@ Capture setup
 
 The failing path runs from ``u_out.u_stage.active`` through the nibble
 selection into ``u_out.u_stage.out_data[3]``, and 4.6 ns of its 8.98 ns are
-seven ``sg13g2_dlygate4sd3_1`` cells. Six were inserted by the fast hold
-stage in func (14 endpoints at -0.47 ns, 50 cells), on the paths from the
+seven ``sg13g2_dlygate4sd3_1`` cells. By their numbering, six came from the
+fast hold stage in func (14 endpoints at -0.47 ns, 50 cells), on the paths from the
 decision store (``u_out.store_q``, on ``clk``) into the stage, which run
-through the same selection gates, and one by the stage in capture:
+through the same selection gates, and one from the stage in capture:
 
 .. code-block:: text
 
@@ -90,8 +90,9 @@ with the sign-off extraction of ``b11``:
 
 The macro and gate feeds hung straight on second-level nets, and their
 long wires slowed those nets' buffers. The latest registers, the wrapper
-registers of ``u_work1`` and ``u_spec1`` at 4.0 ns, lost about 0.6 ns on
-that path. Every feed now reaches its tree net through a tap buffer beside
+registers of ``u_work1`` and ``u_spec1`` at 3.85 ns, lost about 0.6 ns on
+that path (the excess delay of the loaded buffers and wires along it, read
+with derates). Every feed now reaches its tree net through a tap buffer beside
 the net's driver. On ``b11``'s placement, with placement parasitics, the
 core tree's spread went from about 0.95 ns (3.035 to 3.981 ns, the
 divider's low bit left out) to 0.888 ns (2.934 to 3.822 ns), and the tree
@@ -160,7 +161,7 @@ The second routed repair of ``b12`` (b5fd639), in its own view:
      -
      -
      - -1.95
-     - -0.93 (clk_div4 paths, not repaired here)
+     - -0.93 (read before the stage excludes hold into clk_div4 and out_clk)
      - 35 and 50
    * - 1
      - 123
@@ -197,7 +198,7 @@ project's checks pass except the core clock skew:
    * - Hold, worst mode, fast (ns)
      - -0.041
      - +0.078
-   * - Slew and capacitance items failing
+   * - Pins over their slew and capacitance limits (slow)
      - 12 and 9
      - 0 and 0
    * - Core clock skew, slow / typical / fast (ns)
@@ -216,8 +217,8 @@ project's checks pass except the core clock skew:
      - 76.8
      - 77.1
 
-The core clock skew stays over its budget after the fourth attempt, the tap
-buffers, which took 0.22 ns off it at the slow corner. Its late end is
+The core clock skew stays over its budget after the fourth attempt. With
+the tap buffers it came out 0.22 ns lower at the slow corner. Its late end is
 still the wrapper registers of ``u_work1`` and ``u_spec1``, whose tree nets
 run round the north macros where the tree builder's estimate ran straight.
 A fifth way would balance on the global route's clock wires, after the
