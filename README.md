@@ -26,11 +26,11 @@ the project's own checks. The sign-off command ended with **SIGNOFF PASS**
 (30 passed; not applicable: frozen, rebuilt, levels, faults): setup, hold,
 slew and capacitance are met in every mode at every corner, and DRC and LVS
 pass on the filled GDS. `signoff run --release` on the same build also
-ended with SIGNOFF PASS (runs/signoff.rst). The check that fails is the skew of the core clock
-tree against the budget that doc/floorplan.rst derives (1.108 ns at the slow
-corner against 0.700 ns), after four recorded attempts, so `make signoff`
-exits with an error. It stands in `signoff/pending` with its figure and
-cause.
+ended with SIGNOFF PASS (runs/signoff.rst). The check that fails is the
+skew of the core clock tree against the budget that doc/floorplan.rst
+derives (1.108 ns at the slow corner against 0.700 ns), after four recorded
+attempts, so `make signoff` exits with an error. It stands in
+`signoff/pending` with its figure and cause.
 
 RTL freeze: the RTL was frozen at commit e842952 and changed twice since,
 each time with a reason from a routed timing report. At ee263a1 the BIST mask
