@@ -41,30 +41,30 @@ RTL is frozen at d7782c6.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Iterations per data block | 5 at least | 5 | sign-off bench, `b12` sign-off (RTL d7782c6) | met |
-| Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | sign-off bench, d7782c6 | met |
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.045 ns (worst of all modes) | `b12` sign-off | met |
-| Hold, every corner, 50 ps | 0 ns in every mode | +0.078 ns (worst of all modes and corners); output hold met | `b12` sign-off | met |
-| Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 slack items at slow, typical and fast | `b12` sign-off | met |
-| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | `b12` sign-off | met |
-| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | `b12` sign-off clocks | met |
-| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 1.108 / 0.796 / 0.621 ns; adc_clk, clk_div4 and tck within budget | `scripts/check_final.py`, `b12` | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | `b12` sign-off electrical | met |
-| Core utilization | 53% | 52.8% | `scripts/check_final.py`, `b12` | met |
-| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | `scripts/check_final.py`, `b12` | met |
-| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,300 um2 | `b12` sign-off goals | met |
-| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | `scripts/check_final.py`, `scripts/scan_sim.py`, `b12` | met |
-| Hold buffers | under 8% of cell area | 2.32% (2,363 cells) | `scripts/check_final.py`, `b12` | met |
-| Static IR drop | 1.6% at the peak workload | VDD 0.36% (4.3 mV), VSS 0.37% (4.5 mV) at 77.1 mW over the peak window, fed at the six pads of each rail | `b12` sign-off power and ir | met |
-| TM2.bR spacing | 5 um beside wide lines | 0 violations | `scripts/check_tm2.py`, `b12` filled GDS | met |
-| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | `scripts/mbist_sim.py`, `b12` | met |
-| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b12` | met |
-| RTL proof of the final netlist | every register | 7 of 7 items | `b12` sign-off rtl | met |
-| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | `b12` sign-off | met |
-| Bench coverage | 90% of lines and branches | 277 of 277 items | `b12` sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b12` sign-off | met, survivors open |
-| Gate-level bench | every run on both netlists | 24 of 24 | `b12` sign-off | met |
-| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | `b12` sign-off size | recorded |
+| Iterations per data block | 5 at least | 5 | sign-off bench, `b12` at ee3d724 (RTL d7782c6) | met |
+| Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | sign-off bench, `b12` at ee3d724 (RTL d7782c6) | met |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.045 ns (worst of all modes) | `b12` sign-off, ee3d724 | met |
+| Hold, every corner, 50 ps | 0 ns in every mode | +0.078 ns (worst of all modes and corners); output hold met | `b12` sign-off, ee3d724 | met |
+| Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 slack items at slow, typical and fast | `b12` sign-off, ee3d724 | met |
+| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | `b12` sign-off, ee3d724 | met |
+| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | `b12` sign-off clocks, ee3d724 | met |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 1.108 / 0.796 / 0.621 ns; adc_clk, clk_div4 and tck within budget | `scripts/check_final.py`, `b12` at ee3d724 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | `b12` sign-off electrical, ee3d724 | met |
+| Core utilization | 53% | 52.8% | `scripts/check_final.py`, `b12` at ee3d724 | met |
+| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | `scripts/check_final.py`, `b12` at ee3d724 | met |
+| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,300 um2 | `b12` sign-off goals, ee3d724 | met |
+| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | `scripts/check_final.py`, `scripts/scan_sim.py`, `b12` at ee3d724 | met |
+| Hold buffers | under 8% of cell area | 2.32% (2,363 cells) | `scripts/check_final.py`, `b12` at ee3d724 | met |
+| Static IR drop | 1.6% at the peak workload | VDD 0.36% (4.3 mV), VSS 0.37% (4.5 mV) at 77.1 mW over the peak window, fed at the six pads of each rail | `b12` sign-off power and ir, ee3d724 | met |
+| TM2.bR spacing | 5 um beside wide lines | 0 violations | `scripts/check_tm2.py`, `b12` filled GDS, ee3d724 | met |
+| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | `scripts/mbist_sim.py`, `b12` at ee3d724 | met |
+| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b12` at ee3d724 | met |
+| RTL proof of the final netlist | every register | 7 of 7 items | `b12` sign-off rtl, ee3d724 | met |
+| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | `b12` sign-off, ee3d724 | met |
+| Bench coverage | 90% of lines and branches | 277 of 277 items | `b12` sign-off, ee3d724 | met |
+| Mutants | 26 of 30, 14 of 20 in control | bars met; 5 survivors listed below | `b12` sign-off, ee3d724 | met, survivors open |
+| Gate-level bench | every run on both netlists | 24 of 24 | `b12` sign-off, ee3d724 | met |
+| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | `b12` sign-off size, ee3d724 | recorded |
 
 Figures come from `make signoff` on run `b12` at commit ee3d724 (RTL
 d7782c6). The build's synthesis, floorplan and placement ran at 16b9485, its
