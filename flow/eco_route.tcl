@@ -37,13 +37,36 @@ global_route -start_incremental
 # The macros' slow Liberty allows 64 fF on a data output and 0.595 ns at an input. repair_design buffers
 # such a net along its wire, which in run b11 left up to 90 fF on u_spec0's outputs and 0.86 ns at
 # u_llr's addresses. A macro pin over its limit less the flow's margins gets a buffer just outside the
-# macro's edge beside the pin, so that the pin sees only that stub.
-set cap_limit [expr {64e-15 * (1.0 - $::env(CAP_MARGIN) / 100.0)}]
-set slew_limit [expr {0.595 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+# macro's edge beside the pin, so that the pin sees only that stub. OpenSTA gives no query for a
+# Liberty pin's limits, so each macro takes the smallest max_capacitance and max_transition of its
+# slow Liberty file.
+set macro_limits {}
+foreach file $::env(ADDITIONAL_SLOW_LIBS) {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $text] || ![regexp {time_unit\s*:\s*"1ns"} $text]
+      || ![regexp {\mcell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} {
+    error "eco: no pF and ns units or no cell in $file"
+  }
+  set capacitances [lmap {line value} [regexp -all -inline -line {^\s*max_capacitance\s*:\s*"?([0-9.]+)} $text] {set value}]
+  set slews [lmap {line value} [regexp -all -inline -line {^\s*max_transition\s*:\s*"?([0-9.]+)} $text] {set value}]
+  if {![llength $capacitances] || ![llength $slews]} {
+    error "eco: no max_capacitance or max_transition in $file"
+  }
+  set capacitance [expr {[tcl::mathfunc::min {*}$capacitances] * 1e-12}]
+  set slew [tcl::mathfunc::min {*}$slews]
+  dict set macro_limits $cell [list $capacitance $slew]
+  puts [format "eco: %s limits %.1f fF at an output, %.4f ns at an input" $cell [expr {$capacitance * 1e15}] $slew]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set pin_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  lassign [dict get $macro_limits [[$inst getMaster] getName]] macro_capacitance macro_slew
+  set cap_limit [expr {$macro_capacitance * (1.0 - $::env(CAP_MARGIN) / 100.0)}]
+  set slew_limit [expr {$macro_slew * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
