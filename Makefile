@@ -83,14 +83,19 @@ $(SEAL): $(RESULTS)/2_floorplan.odb
 FILLED = $(RESULTS)/6_final_filled.gds
 
 final: route $(SEAL)
-	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
 	$(MAKE) --no-print-directory $(FILLED)
 
+# The flow's finish step merges the GDS again on every call, so it runs only when the routed database
+# or the seal ring has changed. A finished build can then be signed off and handed off at once, and
+# both read the same GDS.
+$(BUILD)/logs/6_final.done: $(BUILD)/logs/5_4_eco.done $(SEAL)
+	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
+	touch $@
+
 # The flow's own fill leaves Activ, GatPoly and Metal1 to Metal5 under the kit's density minimums, so
-# density fill goes into a copy of the final GDS, which sign-off and the hand-off read. The flow
-# writes its GDS again whenever its finish step runs, so the fill follows that file.
-$(FILLED): $(RESULTS)/6_final.gds flow/fill_density.py
-	klayout -b -r flow/fill_density.py -rd input=$< -rd topcell=teq_chip -rd output=$@ -rd threads=4
+# density fill goes into a copy of the final GDS, which sign-off and the hand-off read.
+$(FILLED): $(BUILD)/logs/6_final.done flow/fill_density.py
+	klayout -b -r flow/fill_density.py -rd input=$(RESULTS)/6_final.gds -rd topcell=teq_chip -rd output=$@ -rd threads=4
 
 # The installed sign-off command, then the project's own checks of what it does not measure. Every
 # check runs, and the target fails if any of them failed.
