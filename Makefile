@@ -99,11 +99,13 @@ $(FILLED): $(BUILD)/logs/6_final.done flow/fill_density.py
 
 # The installed sign-off command, then the project's own checks of what it does not measure. Every
 # check runs, and the target fails if any of them failed.
+# extra arguments of the sign-off command, for example SIGNOFF_ARGS=--release
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	openroad -python -exit -no_splash scripts/check_final.py $(BUILD) --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_tm2.py $(FILLED) || status=1; \
 	python3 scripts/scan_sim.py $(BUILD) || status=1; \
