@@ -54,7 +54,7 @@ RTL is frozen at d7782c6.
 | Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,300 um2 | `b14` sign-off goals, 62cb50a | met |
 | Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | `scripts/check_final.py`, `scripts/scan_sim.py`, `b14` at 62cb50a | met |
 | Hold buffers | under 8% of cell area | 2.34% (2,383 cells) | `scripts/check_final.py`, `b14` at 62cb50a | met |
-| Static IR drop | 1.6% at the peak workload | VDD 0.36% (4.3 mV), VSS 0.37% (4.5 mV) at 77.3 mW over the peak window, fed at the six pads of each rail | `b14` sign-off power and ir, 62cb50a | met |
+| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | VDD 0.36% (4.3 mV), VSS 0.37% (4.5 mV) at 77.3 mW over the peak window, fed at the six pads of each rail | `b14` sign-off power and ir, 62cb50a | met |
 | TM2.bR spacing | 5 um beside wide lines | 0 violations | `scripts/check_tm2.py`, `b14` filled GDS, 62cb50a | met |
 | Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | `scripts/mbist_sim.py`, `b14` at 62cb50a | met |
 | No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | `scripts/reset_xsim.py`, `b14` at 62cb50a | met |
