@@ -258,6 +258,7 @@ remove_fillers
 global_route -start_incremental
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set moved 0
+set emptied {}
 foreach move $moves {
   lassign $move node shift registers first last
   set inst [$block findInst $node]
@@ -305,11 +306,31 @@ foreach move $moves {
   if {[llength [$net getITerms]] - 1 >= 8} {
     set nets [lreplace $nets $index $index]
   }
+  lappend emptied [[dict get $parent_net $node] getName]
   incr moved
   puts [format "clock balance: %-44s %4d registers %.3f to %.3f ns, shift %+.3f ns, input %.3f ns, tap on %s at %.3f ns, estimate %.3f ns" \
     $node $registers $first $last $shift $input_arrival [$net getName] [lindex $best 1] $estimate]
 }
 puts "clock balance: $moved subtrees moved"
+
+# A tree buffer whose only load has moved is removed, and so is each buffer above it that is then left
+# without a load.
+set removed 0
+foreach name [lsort -unique $emptied] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    puts "clock balance: [$inst getName] removed, it drives no load"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+}
+puts "clock balance: $removed tree buffers removed"
 
 legalize_changed $masters
 
