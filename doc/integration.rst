@@ -246,9 +246,11 @@ Clocks
 ``spi_sclk`` is not a clock of the chip. The SPI port samples all three SPI
 inputs with the core clock. Every crossing between ``clk``, ``adc_clk`` and
 ``tck`` passes a synchronizer and is bounded in the constraints by one core
-period (8.680 ns) of maximum delay, with no hold check. The paths between
-``clk`` and ``clk_div4`` are timed as synchronous. In test mode a clock mux
-feeds the output stage and ``out_clk`` from ``clk``.
+period (8.680 ns) of maximum delay, with no hold check. No register runs on
+``clk_div4``. Its tree feeds only the ``out_clk`` pad, and the output stage
+runs on ``clk`` with an enable from the divider. In test mode a clock mux
+drives ``out_clk`` from ``clk``. In release 1.0 the output stage and its
+reset synchronizer ran on ``clk_div4``.
 
 Modes
 -----
@@ -291,11 +293,12 @@ for a reset in operation the sequence is:
 #. Start ``clk`` and ``adc_clk`` and hold ``rst_n`` low for at least
    1.1 us. Every flop clears within the reset tree's delay of the falling
    edge, and the length covers one whole sample frame of ``adc_clk``.
-#. Release ``rst_n``. The core leaves reset within 3 ``clk`` cycles, the
-   output domain within 3 ``clk_div4`` cycles after the core, the ADC domain
-   within 3 ``adc_clk`` cycles, and the TAP's control registers within 3
-   ``tck`` cycles while ``tck`` runs. With ``tck`` stopped they stay
-   cleared, which is their functional value.
+#. Release ``rst_n``. The core, with the output logic, leaves reset within
+   3 ``clk`` cycles, the ADC domain within 3 ``adc_clk`` cycles, and the
+   TAP's control registers within 3 ``tck`` cycles while ``tck`` runs.
+   With ``tck`` stopped they stay cleared, which is their functional value.
+   ``out_clk`` and the output bus are low from the assertion until the core
+   leaves reset.
 #. Start SPI frames at least 100 ns after ``rst_n`` rises, then configure
    the registers and set CONTROL.RUN.
 
@@ -367,8 +370,8 @@ input to the scan output:
        latch), and the last one drives the scan output buffer
        ``u_core.u_scan_out<k>``. TREE is the clock tree
        of its clock pin: ``core`` (pad ``clk``, with the unit trees behind
-       the clock gates), ``adc`` (pad ``adc_clk``) or ``out`` (the output
-       clock mux, fed from ``clk`` in test mode).
+       the clock gates) or ``adc`` (pad ``adc_clk``). Release 1.0 also had
+       ``out``, the output clock mux, for the output stage.
    * - ``lockup INSTANCE FROM TO``
      - A lockup latch (``sg13g2_dllrq_1``) where the chain passes from tree
        FROM to tree TO. Its enable is the clock of the flop before it, active

@@ -197,16 +197,19 @@ for.
 Resets
 ------
 
-``rst_n`` resets the core, ADC and output domains. It is asserted
-asynchronously and released through a two-stage synchronizer in each domain
-(``u_rst_core`` on ``clk``, ``u_rst_adc`` on ``adc_clk``, ``u_rst_out`` on
-``clk_div4``). It also clears the TAP's test-control register, the BIST run
-bit and the invert bit, and holds ``tdo_en`` low. A running BIST stops at
-once, and done and the fail bits clear. The clear of the TAP registers is
-asynchronous and is released two rising edges of ``tck`` after ``rst_n``
-rises, so that no recovery path from the pad is left open. With ``tck`` stopped the three
-registers stay cleared, which is their functional value. ``rst_n`` leaves
-the TAP state machine and instruction register as they are.
+``rst_n`` resets the core and ADC domains. It is asserted asynchronously and
+released through a two-stage synchronizer in each domain (``u_rst_core`` on
+``clk``, ``u_rst_adc`` on ``adc_clk``). The output logic, with the clock
+divider, the output stage and the registers that drive the output bus, is
+part of the core domain. Release 1.0 had a third synchronizer
+(``u_rst_out``) for an output stage on ``clk_div4``. ``rst_n`` also clears
+the TAP's test-control register, the BIST run bit and the invert bit, and
+holds ``tdo_en`` low. A running BIST stops at once, and done and the fail
+bits clear. The clear of the TAP registers is asynchronous and is released
+two rising edges of ``tck`` after ``rst_n`` rises, so that no recovery path
+from the pad is left open. With ``tck`` stopped the three registers stay
+cleared, which is their functional value. ``rst_n`` leaves the TAP state
+machine and instruction register as they are.
 
 ``trst_n`` resets the TAP alone. The state machine goes to
 Test-Logic-Reset, the instruction becomes IDCODE, and the test-control
@@ -220,23 +223,31 @@ edge of the run bit starts or affects it.
 
    * - Reset
      - Minimum low time
+     - Output interface
      - Release
    * - ``rst_n``
      - 1.1 us
-     - core within 3 ``clk`` cycles, output domain within 3 ``clk_div4``
-       cycles after the core, ADC domain within 3 ``adc_clk`` cycles, TAP
-       registers within 3 ``tck`` cycles (while ``tck`` runs)
+     - ``out_clk``, ``out_data``, ``out_valid`` and ``out_start`` go low at
+       once and stay low while the core is in reset. ``busy`` of
+       ``out_top`` is high.
+     - Core with the output logic within 3 ``clk`` cycles, ADC domain within
+       3 ``adc_clk`` cycles, TAP registers within 3 ``tck`` cycles (while
+       ``tck`` runs). After the core leaves reset, ``out_clk`` first rises
+       at the 2nd ``clk`` edge and ``busy`` falls at the 3rd.
    * - ``trst_n``
      - 100 ns
-     - rises with ``tck`` low and at least 50 ns before the next rising edge
-       of ``tck``
+     - None in functional mode. In test mode it ends test mode, and
+       ``out_clk`` and the bus return to the output logic.
+     - Rises with ``tck`` low and at least 50 ns before the next rising edge
+       of ``tck``.
 
 Every flop is cleared within the reset tree delay of the assertion, so the
 minimum lengths do not depend on a clock edge. They are chosen so that a
 reset covers a whole transfer of the slowest clock it meets: 1.1 us spans
 eight ``adc_clk`` periods (one sample frame of 1,042 ns), 126 core cycles,
-31 ``clk_div4`` cycles and 11 ``tck`` periods, and 100 ns is one ``tck``
-period.
+31 ``out_clk`` periods and 11 ``tck`` periods, and 100 ns is one ``tck``
+period. The core and its output logic alone would need no more than the
+assertion, so the 1.1 us is set by the ADC domain.
 
 While a domain is in reset its ports take no transfer, and none is taken in
 part once it leaves reset.
@@ -245,9 +256,10 @@ part once it leaves reset.
   core has left reset. A frame that is already under way when reset ends is
   ignored as a whole, and the first frame may start 100 ns after ``rst_n``
   rises.
-* The output interface reports busy while the core or the output domain is
-  in reset, so no block is sent. A block that is being sent when ``rst_n``
-  falls is cut off, and ``out_valid`` and ``out_start`` go low at once.
+* The output interface reports busy from the assertion until the output
+  stage has loaded once after the release, so no block is sent. A block
+  that is being sent when ``rst_n`` falls is cut off. A ``send`` in the
+  first cycle in which ``busy`` is low is taken whole.
 * ADC words that arrive before the first ``adc_sync`` after reset form no
   block.
 * An update of the TEST_MODE or MBIST_RUN register while the TAP registers
@@ -270,19 +282,21 @@ nibble 0 only. Between blocks ``out_data``, ``out_valid`` and ``out_start``
 are low. Two blocks may follow each other without a gap, so a receiver
 counts nibbles from ``out_start``.
 
-The output stage runs on ``clk_div4``, which is forwarded as ``out_clk``. The
-pins themselves are driven by registers on the core clock, which take each
-nibble from the stage on the rising edge of ``clk`` one core cycle after
-``out_clk`` rises. ``out_data``, ``out_valid`` and ``out_start`` therefore
-change one core period (8.68 ns) after each rising edge of ``out_clk``, less
-the difference between the data and clock paths to the pins, and hold until
-the same point of the next ``out_clk`` period. At the pins every change lies
-between half a core period and one and a half core periods after the latest
-rising edge of ``out_clk``. The receiver
-captures each nibble on the next rising edge of ``out_clk``, three core
-periods after it appeared, and its hold rests on one core period rather than
-on the difference between the data and clock pad delays. Training blocks give
-no output.
+The output logic runs on the core clock. A divider makes ``clk_div4``, which
+drives no register and is forwarded as ``out_clk``. The output stage loads a
+nibble at the edge of ``clk`` at which ``clk_div4`` rises, and the registers
+that drive the pins take it one core cycle later. ``out_data``,
+``out_valid`` and ``out_start`` therefore change one core period (8.68 ns)
+after each rising edge of ``out_clk``, less the difference between the data
+and clock paths to the pins, and hold until the same point of the next
+``out_clk`` period. At the pins every change lies between half a core period
+and one and a half core periods after the latest rising edge of ``out_clk``.
+The receiver captures each nibble on the next rising edge of ``out_clk``,
+three core periods after it appeared, and its hold rests on one core period
+rather than on the difference between the data and clock pad delays.
+Training blocks give no output. In release 1.0 the output stage was clocked
+by ``clk_div4``, and its RTL model could launch a block four core cycles
+earlier than the chip.
 
 SPI port
 --------
@@ -564,7 +578,7 @@ BIST controller holds them from the end of a run until the next run starts,
 and raises done two core cycles after the last fail bit can change, so a
 capture that reads done as 1 also reads the final fail bits.
 
-Test mode (``test_mode`` high) feeds the output stage from ``clk``, passes
+Test mode (``test_mode`` high) forwards ``clk`` on ``out_clk``, passes
 ``rst_n`` straight through the reset synchronizers and switches the east
 output pads to the scan chain outputs.
 
@@ -711,9 +725,9 @@ Conflicts
      - The write wins. The front end holds off its read in the cycle that the
        sample control announces with ``wr_next``.
    * - Decoder write to the decision store while a block is sent
-     - A nibble carries the store contents at the ``clk_div4`` edge that
-       launches it, so a write reaches the block being sent only if its
-       nibble has not left yet.
+     - A nibble carries the store contents from before the ``clk`` edge that
+       launches it, at which ``clk_div4`` rises. A write at that edge or
+       later misses the nibble, and a write one edge earlier is in it.
    * - ``send`` while the output is busy
      - Ignored.
 
@@ -751,11 +765,13 @@ Output interface (``out_top``)
      - out
      - ``clk``
      - High from the edge that takes ``send`` until one edge after
-       nibble 62 is launched, and while either domain is in reset.
-   * - ``clk_div4``, ``out_rst_n``
+       nibble 62 is launched. Also high while ``rst_n`` is low and until
+       the third edge after it rises.
+   * - ``stage_update``
      - in
-     -
-     - output clock and synchronized output reset
+     - ``clk``
+     - High in the core cycle that ends with a rising edge of ``clk_div4``,
+       from the divider
    * - ``port_update``
      - in
      - ``clk``
@@ -764,15 +780,16 @@ Output interface (``out_top``)
    * - ``out_data[3:0]``, ``out_valid``, ``out_start``
      - out
      - ``clk``
-     - as under Output interface, cleared by ``out_rst_n``
+     - as under Output interface, cleared by ``rst_n``
 
-The decision store holds 252 bits on ``clk``. The output stage launches
-nibble 0 on the first rising edge of ``clk_div4`` after the ``clk`` edge
-that takes ``send`` (1 to 4 core cycles later), and nibble m on the m-th
-edge after that. The bus registers take each nibble one core cycle later, so
-nibble 0 reaches the pins 2 to 5 core cycles after the edge that takes
-``send``. The paths between ``clk`` and ``clk_div4`` are timed as synchronous.
-The store is not reset.
+The decision store holds 252 bits. The output stage (``u_stage``) loads only
+at the edges that end a cycle with ``stage_update`` high. It launches nibble
+0 at the first of those edges after the edge that takes ``send`` (1 to 4
+core cycles later) and nibble m at the m-th one after that. The bus
+registers (``u_port``) take each nibble at the next edge, with
+``port_update``, so nibble 0 reaches the pins 2 to 5 core cycles after the
+edge that takes ``send``. Every register of ``out_top`` runs on ``clk`` and
+is cleared by ``rst_n``, except the store, which is not reset.
 
 SPI port (``spi_top``)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -212,20 +212,23 @@ Clocks
      - 100 ns
      - all
 
-In test mode the clock mux feeds the output stage from ``clk``. Paths between
-``clk`` and ``clk_div4`` are timed as synchronous. Every other pair of clocks
-is asynchronous and crosses through a synchronizer.
+No register runs on ``clk_div4``. The output stage runs on ``clk`` and loads
+in the core cycle that ends as ``clk_div4`` rises, and the ``clk_div4`` tree
+feeds only the ``out_clk`` pad. In test mode the clock mux forwards ``clk``
+on ``out_clk``. Release 1.0 clocked the output stage by ``clk_div4``. Apart
+from ``clk_div4`` and ``out_clk``, which derive from ``clk``, every pair of
+clocks is asynchronous and crosses through a synchronizer.
 
 Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in each of the core, ADC and output domains. In test mode a
-bypass mux in each synchronizer passes ``rst_n`` straight through.
-``trst_n`` resets the TAP alone. ``rst_n`` also clears the TAP's test-control
-register, so that the chip powers up in functional mode with ``trst_n`` left
-high. The minimum lengths and what each reset alone does are given in the
-interface specification.
+synchronizer in each of the core and ADC domains, and the output logic belongs
+to the core domain. In test mode a bypass mux in each synchronizer passes
+``rst_n`` straight through. ``trst_n`` resets the TAP alone. ``rst_n`` also
+clears the TAP's test-control register, so that the chip powers up in
+functional mode with ``trst_n`` left high. The minimum lengths and what each
+reset alone does are given in the interface specification.
 
 Sequencer
 ---------
