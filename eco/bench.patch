@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index a7610d5..34a05ef 100644
+index a7610d5..5592b7c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -4,7 +4,9 @@ Testbench
@@ -28,7 +28,19 @@ index a7610d5..34a05ef 100644
  
  Runs
  ----
-@@ -107,11 +113,14 @@ stop after 3 ms (6 ms for ``tap``).
+@@ -36,7 +42,10 @@ A run is chosen with ``+test=NAME``. ``+seed=N`` seeds the random run, and
+ ``+watchdog_ns=T`` replaces the watchdog by a fixed limit of T ns of
+ simulated time, which is useful when a run is debugged. Otherwise a run that
+ streams blocks sets its limit from the length of its stream, and the others
+-stop after 3 ms (6 ms for ``tap``).
++stop after 3 ms (6 ms for ``tap``). ``+cases=FOLDER/`` reads the vectors
++from FOLDER in place of ``tests/cases/``. The sign-off of release 1.1 runs the
++bench from the project's root on the patched copy in its build folder, and
++points it there.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -107,11 +116,14 @@ stop after 3 ms (6 ms for ``tap``).
       - ``trst_n`` alone in a TAP scan while the training block is
         processed, with IDCODE read on the first ``tck`` edge after it.
         ``rst_n`` alone at its minimum length in the first output block and
@@ -48,7 +60,7 @@ index a7610d5..34a05ef 100644
       - R7, reset rules
     * - ``reset_crossing``
       - ``rst_n`` at its minimum length asserted in each of the 120 core
-@@ -128,10 +137,11 @@ stop after 3 ms (6 ms for ``tap``).
+@@ -128,10 +140,11 @@ stop after 3 ms (6 ms for ``tap``).
         BIST run in it.
       - R7, R9, reset rules
  
@@ -64,7 +76,7 @@ index a7610d5..34a05ef 100644
  
  .. list-table::
     :header-rows: 1
-@@ -177,8 +187,10 @@ Pin timing
+@@ -177,8 +190,10 @@ Pin timing
         that the receiver captures on the next rising edge. While ``out_clk``
         runs in functional mode, every change of ``out_data``, ``out_valid``
         or ``out_start`` must come 0.5 to 1.5 core periods (``+period_ns``)
@@ -77,7 +89,7 @@ index a7610d5..34a05ef 100644
     * - ``rst_n``, ``trst_n``
       - 2 us at power-up, otherwise 1.1 us and 100 ns, their minimum lengths,
         unless a run says else. At power-up both fall 1 ns after time 0,
-@@ -187,15 +199,64 @@ Pin timing
+@@ -187,15 +202,64 @@ Pin timing
         clear is released only by ``tck``, so ``test_mode`` could otherwise
         start high.
  
@@ -148,7 +160,7 @@ index a7610d5..34a05ef 100644
  its 512th, which may lie in the next block when that block's sync comes
  early, and latency is counted from it. The bench writes ``regs.mem`` in
  order, sets CONTROL.RUN, and then streams every word without a gap. Until
-@@ -216,6 +277,13 @@ checked for their counters, iterations and protocol but not for their bits.
+@@ -216,6 +280,13 @@ checked for their counters, iterations and protocol but not for their bits.
  Not covered
  -----------
  
@@ -162,266 +174,6 @@ index a7610d5..34a05ef 100644
  The bench cannot see the macro pins, so R11 (no enable around a change of the
  BIST enables) is checked by the assertion in the BIST controller, which the
  ``tap`` run exercises with four BIST runs. Unknown values are reported only by
-diff --git a/tb/teq_tb.sv b/tb/teq_tb.sv
-index c302702..c02b7ed 100644
---- a/tb/teq_tb.sv
-+++ b/tb/teq_tb.sv
-@@ -117,6 +117,13 @@ module teq_tb;
-   int info_expect_window_errors = -1;
-   int info_expect_last_iter = -1;
- 
-+  // first-nibble latencies of this run's output blocks, from latency.txt beside the case
-+  string run_key = "";
-+  string latency_path = "";
-+  int latency_figure [0:MAX_BLOCKS-1];
-+  int latency_figures = 0;
-+  bit latency_record = 1'b0;
-+
-   // outputs that the run expects, in order
-   int expect_count = 0;
-   int expect_last_word [0:MAX_BLOCKS-1];
-@@ -285,6 +292,67 @@ module teq_tb;
-     $fclose(descriptor);
-   endfunction
- 
-+  // a line KEY=TEXT, where TEXT keeps its line end
-+  function automatic bit key_value(input string line, output string key, output string text);
-+    for (int i = 1; i < line.len(); i++) begin
-+      if (line[i] == "=") begin
-+        key = line.substr(0, i - 1);
-+        text = line.substr(i + 1, line.len() - 1);
-+        return 1'b1;
-+      end
-+    end
-+    return 1'b0;
-+  endfunction
-+
-+  // The send cycle of a block has no specified value, so the first nibble of every output block is
-+  // compared with a latency recorded for this run, at the core period it was recorded with.
-+  function automatic void read_latency(input string folder);
-+    int descriptor;
-+    string line;
-+    string key;
-+    string text;
-+    int values [$];
-+    real recorded_period_ns;
-+    latency_path = {folder, "latency.txt"};
-+    latency_figures = -1;
-+    recorded_period_ns = 0.0;
-+    if (latency_record) begin
-+      return;
-+    end
-+    if (!file_exists(latency_path)) begin
-+      fail($sformatf("missing latency figures %s", latency_path));
-+      return;
-+    end
-+    descriptor = $fopen(latency_path, "r");
-+    while (!$feof(descriptor)) begin
-+      line = "";
-+      if ($fgets(line, descriptor) == 0) begin
-+        break;
-+      end
-+      if (line.len() > 0 && line[0] != "#" && key_value(line, key, text)) begin
-+        if (key == "period_ns") begin
-+          recorded_period_ns = text.atoreal();
-+        end else if (key == run_key) begin
-+          read_list(text, values);
-+          latency_figures = 0;
-+          foreach (values[i]) begin
-+            if (latency_figures < MAX_BLOCKS) begin
-+              latency_figure[latency_figures] = values[i];
-+              latency_figures++;
-+            end
-+          end
-+        end
-+      end
-+    end
-+    $fclose(descriptor);
-+    if (recorded_period_ns - period_ns > 0.0005 || recorded_period_ns - period_ns < -0.0005) begin
-+      fail($sformatf("%s holds latencies for a core period of %0.3f ns, the run uses %0.3f ns", latency_path,
-+                     recorded_period_ns, period_ns));
-+    end else if (latency_figures < 0) begin
-+      fail($sformatf("%s holds no latencies for run %s", latency_path, run_key));
-+    end
-+  endfunction
-+
-   function automatic bit sync_tolerated(input int samples, input int tolerance);
-     return samples >= SAMPLES_PER_BLOCK - tolerance && samples <= SAMPLES_PER_BLOCK + tolerance;
-   endfunction
-@@ -318,6 +386,7 @@ module teq_tb;
-     $readmemh({folder, "out.mem"}, case_nibble);
-     $readmemh({folder, "regs.mem"}, case_register);
-     read_info({folder, "info.txt"});
-+    read_latency(folder);
- 
-     word_count = 0;
-     while (word_count < MAX_WORDS && !case_word[word_count][16]) begin
-@@ -761,6 +830,23 @@ module teq_tb;
-     end
-   endfunction
- 
-+  // from the capture of the block's last sample to the out_clk edge that launches its first nibble
-+  function automatic void check_first_nibble(input int index);
-+    int latency;
-+    latency = int'((u_output.start_ns[index] - u_adc.capture_ns[expect_last_word[index]]) / period_ns);
-+    $display("output block %0d: first nibble %0d cycles after the last sample, launched at %0.3f ns", index, latency,
-+             u_output.start_ns[index]);
-+    if (latency_record) begin
-+      return;
-+    end
-+    if (index >= latency_figures) begin
-+      fail($sformatf("output block %0d: %s gives run %s no latency for it", index, latency_path, run_key));
-+    end else if (latency != latency_figure[index]) begin
-+      fail($sformatf("output block %0d: first nibble launched %0d core cycles after the last sample, expected %0d",
-+                     index, latency, latency_figure[index]));
-+    end
-+  endfunction
-+
-   task automatic await_output(input int index);
-     int last;
-     real latency;
-@@ -773,6 +859,7 @@ module teq_tb;
-         return;
-       end
-     end
-+    check_first_nibble(index);
-     u_spi.read(ADDR_LAST_ITER, iterations);
- 
-     latency = (u_output.end_ns[index] - u_adc.capture_ns[last]) / period_ns;
-@@ -1144,6 +1231,7 @@ module teq_tb;
-     if (u_output.cut != 1 || u_output.cut_nibbles < 8) begin
-       fail($sformatf("rst_n in the output: %0d blocks cut after %0d nibbles", u_output.cut, u_output.cut_nibbles));
-     end
-+    check_first_nibble(0);
-     compare_nibbles(0, 0, u_output.cut_nibbles);
-     $display("rst_n cut the first output block after %0d nibbles", u_output.cut_nibbles);
-     u_spi.expect_value(ADDR_ITERATIONS, register_reset(ADDR_ITERATIONS), "after rst_n in an spi write");
-@@ -1178,6 +1266,29 @@ module teq_tb;
-     end
-     expect_count = 0;
-     expect_no_more_output(20000, "after rst_n in traffic");
-+
-+    // A training and a data block decoded after the resets, the data block sent whole at its latency.
-+    // The reset comes where the adc stream ends, so that its time does not follow the outputs above, and
-+    // the adc clock keeps running so that the adc domain leaves reset before the first sync.
-+    set_deadline(stream_ns() + 4.0 * BLOCK_CYCLES * period_ns);
-+    if (!u_adc.running) begin
-+      fail("the adc stream ended before the resets in traffic were done");
-+    end
-+    wait (!u_adc.running);
-+    u_adc.start(1'b0);
-+    pulse_rst_n(RST_MIN_NS);
-+    settle();
-+    program_case();
-+    u_spi.write(ADDR_CONTROL, CONTROL_RUN);
-+    stream_block(0);
-+    stream_block(1);
-+    stream_words(block_start[2], TAIL_FRAMES * WORDS_PER_FRAME);
-+    u_adc.start(1'b1);
-+    set_deadline(stream_ns() + 3.0 * BLOCK_CYCLES * period_ns);
-+    await_outputs();
-+    wait_adc_stopped();
-+    expect_no_more_output(2000, "after the decode that follows the resets");
-+    expect_counters(1, 0, 0, 0, "after the decode that follows the resets");
-   endtask
- 
-   task automatic test_reset_crossing();
-@@ -1352,6 +1463,8 @@ module teq_tb;
-     u_output.period_ns = period_ns;
-     void'($value$plusargs("test=%s", test));
-     void'($value$plusargs("seed=%d", seed));
-+    run_key = test == "reset_random" ? $sformatf("%s.seed%0d", test, seed) : test;
-+    latency_record = $test$plusargs("latency_record");
-     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-       deadline_ns = watchdog_ns;
-     end else begin
-@@ -1386,7 +1499,9 @@ module teq_tb;
-       fail($sformatf("unknown test '%s'", test));
-     end
-     $display("FIGURE cycles %0d", cycles);
--    if (!failed) begin
-+    if (!failed && latency_record) begin
-+      $display("BENCH RECORD: latencies printed, not checked");
-+    end else if (!failed) begin
-       $display("BENCH PASS");
-     end
-     $finish;
-diff --git a/tb/teq_tb_output.sv b/tb/teq_tb_output.sv
-index 3d29383..d928259 100644
---- a/tb/teq_tb_output.sv
-+++ b/tb/teq_tb_output.sv
-@@ -24,6 +24,7 @@ module teq_tb_output (
-   longint rises = 0;
-   bit reset_seen = 1'b0;
-   real period_ns = CLOCK_PERIOD_NS;
-+  real reset_start_ns = 0.0;
-   real reset_end_ns = 0.0;
- 
-   initial begin
-@@ -47,7 +48,7 @@ module teq_tb_output (
- 
-   // This check stands as the proof that the multicycle paths from clk to out_clk are safe. The bus
-   // registers take a nibble one core cycle after out_clk rises, so every change must come between half a
--  // core period and one and a half after the latest rising edge.
-+  // core period and one and a half after the latest rising edge, which is exactly one core clock edge.
-   always @(out_data, out_valid, out_start) begin
-     real delay_ns;
-     if (enable && rst_n && reset_seen && rise_ns > reset_end_ns) begin
-@@ -56,12 +57,17 @@ module teq_tb_output (
-         fail($sformatf("output bus changed at %0.3f ns, %0.3f ns after out_clk rose, outside %0.3f to %0.3f ns",
-                        $realtime / 1.0ns, delay_ns, 0.5 * period_ns, 1.5 * period_ns));
-       end
-+    end else if (enable && reset_seen && !(rst_n && rise_ns > reset_end_ns)
-+                 && $realtime / 1.0ns > reset_start_ns + 1.0 && {out_data, out_valid, out_start} !== 6'h00) begin
-+      fail($sformatf("output bus at 0x%h, valid %0d, start %0d at %0.3f ns, in reset or before out_clk rose after it",
-+                     out_data, out_valid, out_start, $realtime / 1.0ns));
-     end
-   end
- 
--  // a reset cuts the block in progress, and the outputs fall at once
-+  // a reset cuts the block in progress, and the bus falls at once
-   always @(negedge rst_n) begin
-     reset_seen = 1'b1;
-+    reset_start_ns = $realtime / 1.0ns;
-     if (in_block) begin
-       cut++;
-       cut_nibbles = count;
-@@ -69,8 +75,9 @@ module teq_tb_output (
-       count = 0;
-     end
-     #(1.0ns);
--    if (enable && !rst_n && (out_valid !== 1'b0 || out_start !== 1'b0)) begin
--      fail($sformatf("out_valid or out_start still high 1 ns after rst_n fell at %0.1f ns", $realtime / 1.0ns - 1.0));
-+    if (enable && !rst_n && {out_data, out_valid, out_start} !== 6'h00) begin
-+      fail($sformatf("output bus at 0x%h, valid %0d, start %0d 1 ns after rst_n fell at %0.1f ns", out_data, out_valid,
-+                     out_start, $realtime / 1.0ns - 1.0));
-     end
-   end
- 
-@@ -108,6 +115,11 @@ module teq_tb_output (
-         count = 0;
-         start_ns[blocks] = rise_ns;
-       end
-+      if (count > 0 && (rise_ns - start_ns[blocks] - count * OUT_CLOCK_DIVIDE * period_ns > 0.25 * period_ns
-+                        || rise_ns - start_ns[blocks] - count * OUT_CLOCK_DIVIDE * period_ns < -0.25 * period_ns)) begin
-+        fail($sformatf("nibble %0d of output block %0d launched %0.3f ns after nibble 0, expected %0d core cycles",
-+                       count, blocks, rise_ns - start_ns[blocks], count * OUT_CLOCK_DIVIDE));
-+      end
-       nibble[blocks * NIBBLES + count] = out_data;
-       count++;
-       if (count == NIBBLES) begin
-diff --git a/tb/teq_tb_pkg.sv b/tb/teq_tb_pkg.sv
-index 6d18e53..30597aa 100644
---- a/tb/teq_tb_pkg.sv
-+++ b/tb/teq_tb_pkg.sv
-@@ -21,6 +21,7 @@ package teq_tb_pkg;
-   localparam int WORDS_PER_FRAME = 8;
-   localparam int WORDS_PER_BLOCK = WORDS_PER_FRAME * SAMPLES_PER_BLOCK;
-   localparam int NIBBLES = INFO_BITS / 4;
-+  localparam int OUT_CLOCK_DIVIDE = 4;
-   localparam int LATENCY_LIMIT_CYCLES = 61500;
-   localparam int TAIL_FRAMES = 32;
-   localparam int MAX_WORDS = 65536;
 diff --git a/tb/latency_probe.sv b/tb/latency_probe.sv
 new file mode 100644
 index 0000000..936ac9f
@@ -569,6 +321,277 @@ index 0000000..f77cd9e
 +
 +if __name__ == "__main__":
 +    main()
+diff --git a/tb/teq_tb.sv b/tb/teq_tb.sv
+index c302702..2f70ad8 100644
+--- a/tb/teq_tb.sv
++++ b/tb/teq_tb.sv
+@@ -117,6 +117,14 @@ module teq_tb;
+   int info_expect_window_errors = -1;
+   int info_expect_last_iter = -1;
+ 
++  // first-nibble latencies of this run's output blocks, from latency.txt beside the case
++  string run_key = "";
++  string latency_path = "";
++  int latency_figure [0:MAX_BLOCKS-1];
++  int latency_figures = 0;
++  bit latency_record = 1'b0;
++  string cases_folder = "tests/cases/";
++
+   // outputs that the run expects, in order
+   int expect_count = 0;
+   int expect_last_word [0:MAX_BLOCKS-1];
+@@ -285,6 +293,67 @@ module teq_tb;
+     $fclose(descriptor);
+   endfunction
+ 
++  // a line KEY=TEXT, where TEXT keeps its line end
++  function automatic bit key_value(input string line, output string key, output string text);
++    for (int i = 1; i < line.len(); i++) begin
++      if (line[i] == "=") begin
++        key = line.substr(0, i - 1);
++        text = line.substr(i + 1, line.len() - 1);
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
++  // The send cycle of a block has no specified value, so the first nibble of every output block is
++  // compared with a latency recorded for this run, at the core period it was recorded with.
++  function automatic void read_latency(input string folder);
++    int descriptor;
++    string line;
++    string key;
++    string text;
++    int values [$];
++    real recorded_period_ns;
++    latency_path = {folder, "latency.txt"};
++    latency_figures = -1;
++    recorded_period_ns = 0.0;
++    if (latency_record) begin
++      return;
++    end
++    if (!file_exists(latency_path)) begin
++      fail($sformatf("missing latency figures %s", latency_path));
++      return;
++    end
++    descriptor = $fopen(latency_path, "r");
++    while (!$feof(descriptor)) begin
++      line = "";
++      if ($fgets(line, descriptor) == 0) begin
++        break;
++      end
++      if (line.len() > 0 && line[0] != "#" && key_value(line, key, text)) begin
++        if (key == "period_ns") begin
++          recorded_period_ns = text.atoreal();
++        end else if (key == run_key) begin
++          read_list(text, values);
++          latency_figures = 0;
++          foreach (values[i]) begin
++            if (latency_figures < MAX_BLOCKS) begin
++              latency_figure[latency_figures] = values[i];
++              latency_figures++;
++            end
++          end
++        end
++      end
++    end
++    $fclose(descriptor);
++    if (recorded_period_ns - period_ns > 0.0005 || recorded_period_ns - period_ns < -0.0005) begin
++      fail($sformatf("%s holds latencies for a core period of %0.3f ns, the run uses %0.3f ns", latency_path,
++                     recorded_period_ns, period_ns));
++    end else if (latency_figures < 0) begin
++      fail($sformatf("%s holds no latencies for run %s", latency_path, run_key));
++    end
++  endfunction
++
+   function automatic bit sync_tolerated(input int samples, input int tolerance);
+     return samples >= SAMPLES_PER_BLOCK - tolerance && samples <= SAMPLES_PER_BLOCK + tolerance;
+   endfunction
+@@ -295,7 +364,7 @@ module teq_tb;
+     int training_period;
+     int register_entries;
+     int tolerance;
+-    folder = {"tests/cases/", name, "/"};
++    folder = {cases_folder, name, "/"};
+     files = '{"adc.mem", "out.mem", "regs.mem", "info.txt"};
+     case_name = name;
+     foreach (files[i]) begin
+@@ -318,6 +387,7 @@ module teq_tb;
+     $readmemh({folder, "out.mem"}, case_nibble);
+     $readmemh({folder, "regs.mem"}, case_register);
+     read_info({folder, "info.txt"});
++    read_latency(folder);
+ 
+     word_count = 0;
+     while (word_count < MAX_WORDS && !case_word[word_count][16]) begin
+@@ -761,6 +831,23 @@ module teq_tb;
+     end
+   endfunction
+ 
++  // from the capture of the block's last sample to the out_clk edge that launches its first nibble
++  function automatic void check_first_nibble(input int index);
++    int latency;
++    latency = int'((u_output.start_ns[index] - u_adc.capture_ns[expect_last_word[index]]) / period_ns);
++    $display("output block %0d: first nibble %0d cycles after the last sample, launched at %0.3f ns", index, latency,
++             u_output.start_ns[index]);
++    if (latency_record) begin
++      return;
++    end
++    if (index >= latency_figures) begin
++      fail($sformatf("output block %0d: %s gives run %s no latency for it", index, latency_path, run_key));
++    end else if (latency != latency_figure[index]) begin
++      fail($sformatf("output block %0d: first nibble launched %0d core cycles after the last sample, expected %0d",
++                     index, latency, latency_figure[index]));
++    end
++  endfunction
++
+   task automatic await_output(input int index);
+     int last;
+     real latency;
+@@ -773,6 +860,7 @@ module teq_tb;
+         return;
+       end
+     end
++    check_first_nibble(index);
+     u_spi.read(ADDR_LAST_ITER, iterations);
+ 
+     latency = (u_output.end_ns[index] - u_adc.capture_ns[last]) / period_ns;
+@@ -1144,6 +1232,7 @@ module teq_tb;
+     if (u_output.cut != 1 || u_output.cut_nibbles < 8) begin
+       fail($sformatf("rst_n in the output: %0d blocks cut after %0d nibbles", u_output.cut, u_output.cut_nibbles));
+     end
++    check_first_nibble(0);
+     compare_nibbles(0, 0, u_output.cut_nibbles);
+     $display("rst_n cut the first output block after %0d nibbles", u_output.cut_nibbles);
+     u_spi.expect_value(ADDR_ITERATIONS, register_reset(ADDR_ITERATIONS), "after rst_n in an spi write");
+@@ -1178,6 +1267,29 @@ module teq_tb;
+     end
+     expect_count = 0;
+     expect_no_more_output(20000, "after rst_n in traffic");
++
++    // A training and a data block decoded after the resets, the data block sent whole at its latency.
++    // The reset comes where the adc stream ends, so that its time does not follow the outputs above, and
++    // the adc clock keeps running so that the adc domain leaves reset before the first sync.
++    set_deadline(stream_ns() + 4.0 * BLOCK_CYCLES * period_ns);
++    if (!u_adc.running) begin
++      fail("the adc stream ended before the resets in traffic were done");
++    end
++    wait (!u_adc.running);
++    u_adc.start(1'b0);
++    pulse_rst_n(RST_MIN_NS);
++    settle();
++    program_case();
++    u_spi.write(ADDR_CONTROL, CONTROL_RUN);
++    stream_block(0);
++    stream_block(1);
++    stream_words(block_start[2], TAIL_FRAMES * WORDS_PER_FRAME);
++    u_adc.start(1'b1);
++    set_deadline(stream_ns() + 3.0 * BLOCK_CYCLES * period_ns);
++    await_outputs();
++    wait_adc_stopped();
++    expect_no_more_output(2000, "after the decode that follows the resets");
++    expect_counters(1, 0, 0, 0, "after the decode that follows the resets");
+   endtask
+ 
+   task automatic test_reset_crossing();
+@@ -1352,6 +1464,9 @@ module teq_tb;
+     u_output.period_ns = period_ns;
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", seed));
++    run_key = test == "reset_random" ? $sformatf("%s.seed%0d", test, seed) : test;
++    latency_record = $test$plusargs("latency_record");
++    void'($value$plusargs("cases=%s", cases_folder));
+     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+       deadline_ns = watchdog_ns;
+     end else begin
+@@ -1386,7 +1501,9 @@ module teq_tb;
+       fail($sformatf("unknown test '%s'", test));
+     end
+     $display("FIGURE cycles %0d", cycles);
+-    if (!failed) begin
++    if (!failed && latency_record) begin
++      $display("BENCH RECORD: latencies printed, not checked");
++    end else if (!failed) begin
+       $display("BENCH PASS");
+     end
+     $finish;
+diff --git a/tb/teq_tb_output.sv b/tb/teq_tb_output.sv
+index 3d29383..d928259 100644
+--- a/tb/teq_tb_output.sv
++++ b/tb/teq_tb_output.sv
+@@ -24,6 +24,7 @@ module teq_tb_output (
+   longint rises = 0;
+   bit reset_seen = 1'b0;
+   real period_ns = CLOCK_PERIOD_NS;
++  real reset_start_ns = 0.0;
+   real reset_end_ns = 0.0;
+ 
+   initial begin
+@@ -47,7 +48,7 @@ module teq_tb_output (
+ 
+   // This check stands as the proof that the multicycle paths from clk to out_clk are safe. The bus
+   // registers take a nibble one core cycle after out_clk rises, so every change must come between half a
+-  // core period and one and a half after the latest rising edge.
++  // core period and one and a half after the latest rising edge, which is exactly one core clock edge.
+   always @(out_data, out_valid, out_start) begin
+     real delay_ns;
+     if (enable && rst_n && reset_seen && rise_ns > reset_end_ns) begin
+@@ -56,12 +57,17 @@ module teq_tb_output (
+         fail($sformatf("output bus changed at %0.3f ns, %0.3f ns after out_clk rose, outside %0.3f to %0.3f ns",
+                        $realtime / 1.0ns, delay_ns, 0.5 * period_ns, 1.5 * period_ns));
+       end
++    end else if (enable && reset_seen && !(rst_n && rise_ns > reset_end_ns)
++                 && $realtime / 1.0ns > reset_start_ns + 1.0 && {out_data, out_valid, out_start} !== 6'h00) begin
++      fail($sformatf("output bus at 0x%h, valid %0d, start %0d at %0.3f ns, in reset or before out_clk rose after it",
++                     out_data, out_valid, out_start, $realtime / 1.0ns));
+     end
+   end
+ 
+-  // a reset cuts the block in progress, and the outputs fall at once
++  // a reset cuts the block in progress, and the bus falls at once
+   always @(negedge rst_n) begin
+     reset_seen = 1'b1;
++    reset_start_ns = $realtime / 1.0ns;
+     if (in_block) begin
+       cut++;
+       cut_nibbles = count;
+@@ -69,8 +75,9 @@ module teq_tb_output (
+       count = 0;
+     end
+     #(1.0ns);
+-    if (enable && !rst_n && (out_valid !== 1'b0 || out_start !== 1'b0)) begin
+-      fail($sformatf("out_valid or out_start still high 1 ns after rst_n fell at %0.1f ns", $realtime / 1.0ns - 1.0));
++    if (enable && !rst_n && {out_data, out_valid, out_start} !== 6'h00) begin
++      fail($sformatf("output bus at 0x%h, valid %0d, start %0d 1 ns after rst_n fell at %0.1f ns", out_data, out_valid,
++                     out_start, $realtime / 1.0ns - 1.0));
+     end
+   end
+ 
+@@ -108,6 +115,11 @@ module teq_tb_output (
+         count = 0;
+         start_ns[blocks] = rise_ns;
+       end
++      if (count > 0 && (rise_ns - start_ns[blocks] - count * OUT_CLOCK_DIVIDE * period_ns > 0.25 * period_ns
++                        || rise_ns - start_ns[blocks] - count * OUT_CLOCK_DIVIDE * period_ns < -0.25 * period_ns)) begin
++        fail($sformatf("nibble %0d of output block %0d launched %0.3f ns after nibble 0, expected %0d core cycles",
++                       count, blocks, rise_ns - start_ns[blocks], count * OUT_CLOCK_DIVIDE));
++      end
+       nibble[blocks * NIBBLES + count] = out_data;
+       count++;
+       if (count == NIBBLES) begin
+diff --git a/tb/teq_tb_pkg.sv b/tb/teq_tb_pkg.sv
+index 6d18e53..30597aa 100644
+--- a/tb/teq_tb_pkg.sv
++++ b/tb/teq_tb_pkg.sv
+@@ -21,6 +21,7 @@ package teq_tb_pkg;
+   localparam int WORDS_PER_FRAME = 8;
+   localparam int WORDS_PER_BLOCK = WORDS_PER_FRAME * SAMPLES_PER_BLOCK;
+   localparam int NIBBLES = INFO_BITS / 4;
++  localparam int OUT_CLOCK_DIVIDE = 4;
+   localparam int LATENCY_LIMIT_CYCLES = 61500;
+   localparam int TAIL_FRAMES = 32;
+   localparam int MAX_WORDS = 65536;
 diff --git a/tests/cases/backtoback/latency.txt b/tests/cases/backtoback/latency.txt
 new file mode 100644
 index 0000000..17c5380
