@@ -7,7 +7,10 @@ with a failing case. Findings R1 to R16 are from the first review, S1 to S3
 from a second reading of the plan, and P1 and P2 were found while the memory
 contract was written. C1 to C4 are from a review of the output stage change
 that followed the output hold miss of run ``b9``, by a reviewer who had no
-part in the change. "Covered by" names the test or run that shows the fix.
+part in the change. E1 to E6 are from a review of the plan of release 1.1
+(eco/README.rst), given with the specification and the interface
+specification to a reviewer who had no part in it. "Covered by" names the
+test or run that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +214,68 @@ part in the change. "Covered by" names the test or run that shows the fix.
      - minor
      - The test expects 2 to 5 cycles.
      - control unit test ``out``
+   * - E1
+     - The plan writes the database, netlist and GDS but not the chain
+       definitions and the test pin map. Chain 2 loses the two flops of
+       ``u_rst_out`` and its eight lockup latches and gains ``stage_update``,
+       so the scan simulation, the chain check and the hand-off would read
+       1,829 flops and ten latches where the netlist has 1,828 and two.
+     - serious
+     - The ECO script writes every chain definition and the pin map again
+       from release 1.0's, with the changes that it makes to the netlist.
+     - ``scripts/scan_sim.py`` and ``scripts/check_final.py`` on the ECO's
+       final netlist
+   * - E2
+     - With no register on ``clk_div4`` the clock report prints no register
+       for it, and the skew check finds no figures for its budget, so both
+       fail at every corner. The plan also named the divider as a
+       ``clk_div4`` register, which it is not.
+     - serious
+     - The patched clock report lists a tree without registers with what it
+       drives, and the patched skew check reports a ``clk_div4`` tree that
+       feeds only the ``out_clk`` pad as not judged and fails on any other
+       sink. The plan is corrected.
+     - ``scripts/check_final.py`` on release 1.0 (judged, 16 registers) and
+       on the ECO's database
+   * - E3
+     - ``send`` is internal, and the bench and the unit test accepted a
+       window that holds both the early and the late launch, so no planned
+       test could fail on release 1.0. A mutant that moves the enable's
+       decode by two counts keeps the nibbles and their phase to
+       ``out_clk``.
+     - serious
+     - The unit test ``out`` expects nibble 0 at exactly S + 2, S + 5, S + 4
+       and S + 3 for the four divider phases at ``send``. The bench checks
+       the spacing of every nibble and the exact cycle of each block's first
+       nibble, from the ``send`` edge and the rule of the interface
+       specification. It fails on release 1.0's RTL (46,123 against 46,127
+       cycles on ``workload``).
+     - control unit test ``out``; bench runs ``workload``, ``backtoback``,
+       ``noisy``, ``drift``, ``errors``
+   * - E4
+     - Removing the lockup latches leaves their tie cells without a load.
+     - minor
+     - The ECO removes every buffer, delay and tie cell left without a load
+       by the cells that it removes. The stage's clock subtree is kept, since
+       the stage hangs from the core tree through it.
+     - the ECO's log; sign-off ``frozen``
+   * - E5
+     - The plan changed no document, and the reset table, the output
+       interface, the test mode text, the ``out_top`` table and the conflict
+       row on decoder writes would describe release 1.0. The row on decoder
+       writes did not say whether a write at the launching edge reaches the
+       nibble.
+     - minor
+     - The interface, system and integration specifications and the
+       floorplan describe release 1.1. A nibble carries the store as it was
+       before the launching edge.
+     - bench and control unit test ``out``
+   * - E6
+     - The bus registers stay on ``clk`` with the output multicycle (C2).
+       With the stage loading only at the edge at which ``clk_div4`` rises, a
+       bus clock one core cycle later would need no exception.
+     - minor
+     - Not changed in release 1.1, which moves only the stage. A bus clock
+       would add a divider flop and a test clock mux at the pins. The
+       multicycle stays with its bench assertion.
+     - bench output receiver; sign-off output hold

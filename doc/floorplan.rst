@@ -297,9 +297,9 @@ Clocks
      - ADC capture registers and ``u_rst_adc``.
    * - ``clk_div4``
      - ``u_div4_mux/u_mux/X`` (``sg13g2_mux2_2``)
-     - Output stage registers, ``u_rst_out`` and pad ``u_pad_out_clk``,
-       which forwards the tree as ``out_clk``. The bus registers that drive
-       the pads (``u_out.u_port``) are on ``clk``.
+     - Pad ``u_pad_out_clk``, which forwards the tree as ``out_clk``. In
+       release 1.0 also the output stage registers and ``u_rst_out``. The bus
+       registers that drive the pads (``u_out.u_port``) are on ``clk``.
    * - ``tck``
      - pad ``u_pad_tck``
      - TAP registers, including the falling-edge ``tdo`` register.
@@ -515,6 +515,13 @@ its insertion against the tree median. Its paths to the register beside it
 (``port_update``) and to the next flop of its chain get the usual hold
 repair.
 
+Release 1.1 clocks the output stage from ``clk`` (eco/README.rst). The ECO
+hangs the buffer that heads the stage's subtree below the mux on the ungated
+``clk`` tree, through a tap buffer on the net whose estimated arrival brings
+the stage's registers to the median of the ungated registers, so the stage
+counts in the ``clk`` skew. The mux then drives only the ``out_clk`` pad
+branch, and the divider feed above keeps the pad's timing unchanged.
+
 Routed balancing
 ~~~~~~~~~~~~~~~~
 
@@ -583,6 +590,9 @@ latch, since it may feed only its second stage. The stitch writes each chain in 
 ``results/scan/chain<k>.txt`` and the test pin map to
 ``results/scan/pins.txt``. ``scripts/check_floorplan.py`` traces the chains
 back from the scan outputs and checks the balance and the lockup latches.
+Release 1.1 has no register on the output tree, so the eight lockup latches
+of chain 2 that stood between the core and output trees are removed by its
+ECO, which writes the chain definitions and the pin map again.
 
 Run ``b6`` stitched six chains of 1,628 to 1,629 flops (9,770 in all) with
 40 lockup latches (28, 8, 4, 0, 0 and 0), so a load takes about 65 us at the
