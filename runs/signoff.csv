@@ -5,17 +5,17 @@ teq_chip,bench_iterations,5
 teq_chip,bench_latency_cycles,46372
 teq_chip,bench_peak_end_ns,2.55263e+06
 teq_chip,bench_peak_start_ns,2.15227e+06
-teq_chip,cell_area_um2,1.68207e+06
+teq_chip,cell_area_um2,1.68189e+06
 teq_chip,core_area_um2,5.50747e+06
 teq_chip,die_area_um2,9.69228e+06
 teq_chip,excepted_endpoints,1828
 teq_chip,exceptions,36
-teq_chip,hold_slack_ns,0.093433
+teq_chip,hold_slack_ns,0.09411
 teq_chip,max_delays_ns,178.888
 teq_chip,multicycles,6
 teq_chip,period_ns,8.68
-teq_chip,power_mw,77.2561
-teq_chip,setup_slack_ns,0.264471
+teq_chip,power_mw,77.1808
+teq_chip,setup_slack_ns,0.228514
 teq_chip,synth_cells,171310
 teq_chip,timed_endpoints,131997
-teq_chip,wire_length_um,5.28964e+06
+teq_chip,wire_length_um,5.28863e+06
