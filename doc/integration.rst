@@ -7,25 +7,32 @@ The integrator bonds its 61 pads and builds the board as the interface
 specification states. Nothing inside the seal ring
 is meant to be changed at integration.
 
-Figures marked with run ``b9`` come from the routed build of that run and
-its sign-off, which the run record "Complete sign-off run" describes. The
-release views come from a later run and are rebuilt by the commands below,
-so each figure here must be read again from the release build's own files.
+The views are those of release 1.1, a functional ECO on release 1.0's
+routed database that moves the output stage onto the core clock. Figures
+marked with run ``b9`` come from the routed build of that run and its
+sign-off, which the run record "Complete sign-off run" describes. The
+release views come from later runs (``r10`` for release 1.0, ``r11`` for
+release 1.1) and are rebuilt by the commands below, so each figure here must
+be read again from the release build's own files.
 
 Hand-off views
 --------------
 
 The views are built from one routed build. ``make signoff`` builds the
-layout and runs the sign-off, which extracts the parasitics at each corner.
-``make handoff`` then writes every view into ``build/teq_chip/handoff``
-with ``scripts/handoff.sh``:
+layout of release 1.0, applies the ECO of release 1.1 to it, and runs the
+sign-off of both, which extracts the parasitics at each corner. ``make
+handoff`` then writes every view of release 1.1 into
+``build/teq_chip_eco1/handoff`` with the patched copy's
+``scripts/handoff.sh``, and ``make handoff-base`` writes release 1.0's into
+``build/teq_chip/handoff``:
 
 .. code-block:: text
 
    make signoff
    make handoff
 
-Without a sign-off run the script can extract the parasitics itself:
+Without a sign-off run the script can extract the parasitics itself, here
+for release 1.0:
 
 .. code-block:: text
 
@@ -388,7 +395,10 @@ identifier without the backslashes, for example
 ``scan/pins.txt`` names the test controls (``scan_en``, the TEST_MODE
 instruction, the shift clocks) and has one row per chain with its name,
 scan input, scan output, flop count and lockup latch count. The chains and
-the scan pins in run ``b9``:
+the scan pins of release 1.1 (run ``r11``). Release 1.0 has 1,829 flops and
+10 lockup latches in chain 2. The ECO of release 1.1 removed the two flops of the
+output reset synchronizer and the eight latches at the output tree, and
+added the ``stage_update`` flop.
 
 .. list-table::
    :header-rows: 1
@@ -401,32 +411,32 @@ the scan pins in run ``b9``:
    * - 0
      - ``adc_data[0]``
      - ``out_data[0]``
-     - 1,828
-     - 26
+     - 1,829
+     - 30
    * - 1
      - ``adc_data[1]``
      - ``out_data[1]``
-     - 1,828
-     - 14
+     - 1,830
+     - 12
    * - 2
      - ``adc_data[2]``
      - ``out_data[2]``
-     - 1,829
-     - 8
+     - 1,828
+     - 2
    * - 3
      - ``adc_data[3]``
      - ``out_data[3]``
-     - 1,828
+     - 1,830
      - 0
    * - 4
      - ``adc_data[4]``
      - ``out_valid``
-     - 1,828
+     - 1,829
      - 0
    * - 5
      - ``adc_data[5]``
      - ``out_start``
-     - 1,829
+     - 1,830
      - 0
 
 The TAP's flops are on ``tck`` and are not in the chains.
@@ -473,9 +483,10 @@ package and board adds to these figures.
 Open items
 ----------
 
-Run ``b14`` is signed off: the sign-off command passed on it and every
-project check passed in the same ``make signoff``. The items below concern
-integration and are open as of that run:
+Release 1.0 (run ``r10``) is signed off: the sign-off command passed on it
+with ``--release`` and every project check passed in the same ``make
+signoff``. The items below concern integration and are open as of release
+1.1:
 
 * The IDCODE manufacturer field is 0 and needs a JEDEC code and a new
   netlist (interface specification, TAP).
