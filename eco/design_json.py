@@ -17,8 +17,6 @@ design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
 for key in ("files", "inc", "data"):
     design["bench"][key] = [moved(path) for path in design["bench"][key]]
-cases = moved("tests/cases") + "/"
-design["bench"]["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in design["bench"]["plusargs"]]
 design["spec"] = moved(design["spec"])
 design["model"] = moved(design["model"])
 design["flow"]["config"] = moved(design["flow"]["config"])

@@ -132,5 +132,36 @@ reason = "the board loads of the interface specification (10 pF on the output bu
 [frozen]
 start = "$base/results/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the output reset synchronizer, the lockup latches between core-tree registers and the delay and tie cells that served them are removed by the change"
+except = [
+  "u_core.u_rst_out.stage1_q$_DFF_PN0_", "u_core.u_rst_out.stage2_q$_DFF_PN0_", "u_core.u_rst_out.u_bypass",
+  "u_core.u_rst_out.stage1_q$_DFF_PN0__6135", "hold42925",
+  "scan_lockup_2_2", "scan_lockup_2_2_tie", "scan_lockup_2_3", "scan_lockup_2_3_tie",
+  "scan_lockup_2_4", "scan_lockup_2_4_tie", "scan_lockup_2_5", "scan_lockup_2_5_tie",
+  "scan_lockup_2_6", "scan_lockup_2_6_tie", "scan_lockup_2_7", "scan_lockup_2_7_tie",
+  "scan_lockup_2_8", "scan_lockup_2_8_tie", "scan_lockup_2_9", "scan_lockup_2_9_tie",
+]
+reason = "the change removes the output reset synchronizer (two flops, the bypass mux and a tie cell), the eight lockup latches of chain 2 that now stand between core-tree registers with their tie cells, and the delay cell that fed only the bypass mux"
+
+# The change adds 18 cells (the stage's clock tap, the enable flop and its decode, 14 hold muxes and the
+# reset buffer) and removes 21 (u_rst_out's two flops, mux and tie, eight lockup latches with their ties,
+# and the delay cell that fed only the removed mux). The routed repair adds buffers for the enable's
+# fanout and for hold at the enable flop.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 21
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
