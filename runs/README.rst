@@ -255,15 +255,51 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 0 router violations; drc and lvs pass; core clock skew 0.410 ns (slow)
      - 1,682,070 (52.8%)
      - back_end_7.rst, signoff.rst
+   * - r10
+     - 59822ac, clean clone beside the project, empty build folder
+     - release 1.0: final GDS with density fill, ``make signoff`` with
+       ``--release``, ``make handoff``
+     - +0.229 (sign-off, every mode)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 0
+     - 0 router violations; drc and lvs pass; core clock skew 0.409 ns (slow)
+     - 1,681,891 (52.8%)
+     - release_1_0.rst
+   * - eco-b14
+     - 7bff0f9 with eco/rtl.patch, on a copy of ``b14``'s final database
+     - release 1.1 ECO trial: edit, two routed repair passes, final GDS with
+       density fill; sign-off without decks, bench, coverage and mutants
+     - +0.257 (sign-off, every mode)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 0
+     - 0 router violations; 27 cells added, 21 removed, none moved; core
+       clock skew 0.409 ns (slow)
+     - 1,682,128
+     - eco_1_1.rst
+   * - r11
+     - 9c23612 (ECO script, patches, Makefile) on ``r10``'s final database
+     - release 1.1 ECO: edit, two routed repair passes, final GDS with
+       density fill; sign-off with ``--release``
+     - +0.228 (sign-off, every mode)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 0
+     - 0 router violations; 27 cells added, 21 removed, none moved or
+       resized; core clock skew 0.408 ns (slow); drc and lvs pass
+     - 1,681,952
+     - eco_1_1.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command, written by
-``signoff run signoff/teq_chip.toml -D build=<b14> --only
+``signoff run signoff/teq_chip.toml -D build=<r10> --only
 bench,size,placement,routing,power,ir,slack,clocks,sdc,exceptions,constrained,electrical --record``
-on run ``b14``, once its flow had ended and before the sign-off run of its
-``make signoff``.
+on run ``r10`` after its ``make signoff``, and the rows of
+``teq_chip_eco1`` by the same command with ``signoff/teq_chip_eco1.toml`` on
+run ``r11`` before its sign-off run.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from run
-``b14``). ``routed_wires.png`` is the flow's final routing picture of run
-``b14`` (``reports/final_routing.webp.png``)
+``r10``). ``routed_wires.png`` is the flow's final routing picture of run
+``r10`` (``reports/final_routing.webp.png``)
 reduced with ``convert -resize 600x -colors 64``.
