@@ -110,7 +110,7 @@ copy's checks on the same build (runs/eco_1_1.rst).
 ## Running
 
 CI (`bash .ci/run` from a fresh clone with an empty HOME) passed at commit
-CI_COMMIT in CI_TIME.
+811f0ea in 15 min 7 s. Later commits change documents only.
 
 The test command, which CI runs, is
 
