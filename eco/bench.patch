@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index a7610d5..34a05ef 100644
+index a7610d5..02396e8 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -4,7 +4,9 @@ Testbench
@@ -77,7 +77,7 @@ index a7610d5..34a05ef 100644
     * - ``rst_n``, ``trst_n``
       - 2 us at power-up, otherwise 1.1 us and 100 ns, their minimum lengths,
         unless a run says else. At power-up both fall 1 ns after time 0,
-@@ -187,15 +199,64 @@ Pin timing
+@@ -187,15 +199,68 @@ Pin timing
         clear is released only by ``tck``, so ``test_mode`` could otherwise
         start high.
  
@@ -123,7 +123,11 @@ index a7610d5..34a05ef 100644
 +period in simulation when ``clk_div4`` rises at the edge that takes ``send``,
 +in the RTL and in a zero-delay netlist alike, so the figures cannot be read
 +from the pins of either. The files must be written again whenever the
-+sequencer's timing, a case or the stimulus of a run changes.
++sequencer's timing, a case or the stimulus of a run changes. The generator
++writes them into ``tests/cases`` of the tree that it runs in, which for
++release 1.1 is the patched copy in the ECO's build folder. The project keeps
++them in its own ``tests/cases``, from which the bench reads them, so they
++are copied back there.
 +
 +.. code-block:: sh
 +
@@ -148,7 +152,7 @@ index a7610d5..34a05ef 100644
  its 512th, which may lie in the next block when that block's sync comes
  early, and latency is counted from it. The bench writes ``regs.mem`` in
  order, sets CONTROL.RUN, and then streams every word without a gap. Until
-@@ -216,6 +277,13 @@ checked for their counters, iterations and protocol but not for their bits.
+@@ -216,6 +281,13 @@ checked for their counters, iterations and protocol but not for their bits.
  Not covered
  -----------
  

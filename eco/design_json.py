@@ -15,7 +15,9 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
-for key in ("files", "inc", "data"):
+# The bench opens its vectors at tests/cases from the working folder, which is the project's root, so
+# its data stays there.
+for key in ("files", "inc"):
     design["bench"][key] = [moved(path) for path in design["bench"][key]]
 design["spec"] = moved(design["spec"])
 design["model"] = moved(design["model"])

@@ -87,7 +87,6 @@ if {[llength $stage_flops] != 14} {
 }
 set first_sync [find_flop {u_core.u_rst_out.stage1_q$*}]
 set last_sync [find_flop {u_core.u_rst_out.stage2_q$*}]
-set sync_flops [list $first_sync $last_sync]
 set sync_mux [find_inst u_core.u_rst_out.u_bypass]
 
 # Core clock tree: nets reached from the clk pad through buffers only. Clock gates, the divider and the
@@ -245,6 +244,7 @@ foreach net $reset_nets {
 }
 puts [format "eco: output reset from %s, %.0f um away" [$core_reset getName] $nearest]
 set reset_buffer [new_cell sg13g2_buf_4 u_core.u_out.reset_buffer $x $y]
+puts "eco: [$sync_mux getName] removed"
 odb::dbInst_destroy $sync_mux
 [$reset_buffer findITerm A] connect $core_reset
 [$reset_buffer findITerm X] connect $out_reset

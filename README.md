@@ -202,3 +202,7 @@ open, in order of weight:
 - `late_arrival` is written twice (cts_post.tcl, clock_balance.tcl) and the
   ECO script reuses the balancing's tap estimate; they were left apart so
   that release 1.0's scripts stay as they ran.
+- `signoff/teq_chip_eco1.toml` repeats the corners, macros, port loads and
+  budgets, scan entries and pad entries of `signoff/teq_chip.toml`. Sharing
+  them through an included file would change release 1.0's signed-off
+  configuration after its release run, so they were left repeated.
