@@ -53,7 +53,7 @@ registers on the core clock that take each nibble one core cycle after
 RTL of release 1.0 is frozen at d7782c6. Release 1.1 changes it only through
 eco/rtl.patch.
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 | State |
+| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r11`, ECO of 9c23612 on `r10`, sign-off with the configuration of e9597bf) | State |
 |---|---|---|---|---|
 | Iterations per data block | 5 at least | 5 | 5 | met |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | met |
@@ -110,7 +110,8 @@ copy's checks on the same build (runs/eco_1_1.rst).
 ## Running
 
 CI (`bash .ci/run` from a fresh clone with an empty HOME) passed at commit
-811f0ea in 15 min 7 s. Later commits change documents only.
+811f0ea in 15 min 7 s, and again at CI_COMMIT in CI_TIME after the ECO's
+design description and bench notes changed.
 
 The test command, which CI runs, is
 
