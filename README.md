@@ -110,8 +110,8 @@ copy's checks on the same build (runs/eco_1_1.rst).
 ## Running
 
 CI (`bash .ci/run` from a fresh clone with an empty HOME) passed at commit
-811f0ea in 15 min 7 s, and again at CI_COMMIT in CI_TIME after the ECO's
-design description and bench notes changed.
+811f0ea in 15 min 7 s, and again at e97857c in 15 min 3 s after the ECO's
+design description and bench notes changed. Later commits change documents only.
 
 The test command, which CI runs, is
 
