@@ -190,10 +190,22 @@ The patched ``scripts/handoff.sh`` then wrote the 22 views of release 1.1
      - 46,372
      - 46,376
 
+The power rise of 0.22 mW lies in the output stage's clock. Comparing the
+per-instance power of the two sign-off runs (``power/instances.tsv``), the
+stage's subtree (the tap, its root buffer and seven ``buf_16`` buffers of
+``core_out_clk_regs``) rose by 152 uW and the stage's 14 flops with their
+hold muxes by 59 uW, since they now switch at 115.2 MHz instead of
+28.8 MHz. The enable flop and its two fanout buffers add 17 uW, the removed
+latches and reset synchronizer save 22 uW, and every other instance together
+moves by 15 uW. The patched RTL writes the stage with a register enable, not
+a gated clock, so the ECO holds the registers with muxes and the branch runs
+at the full rate. A clock gate on the branch, enabled by ``stage_update``,
+would save most of the rise; it was not tried.
+
 Not done
 --------
 
 Release 1.1 was not built by one ``make signoff`` from a clean checkout: the
 ECO's make targets and the sign-off command ran by hand on ``r10``'s build,
 and the ``make signoff-eco`` target, which runs the same commands, did not
-run. The power rise of 0.22 mW was not traced.
+run.

@@ -103,7 +103,11 @@ The routed repair then placed 123 and 9 macro pin buffers, 13 and 3 buffers
 and 72 hold buffers in its two passes, and its own view ended at +0.02 ns of
 setup and +0.10 ns of hold. The worst setup path is the one of ``b14``
 (``u_seq_mux.work_fft_q`` to ``u_work0.din_q[26]``, 0.229 ns). Its 35 ps
-loss was not traced to a single net. It lies within the record's tolerance
+loss lies at the start point: the load on ``work_fft_q`` grew from 189.8 fF
+to 201.8 fF in the routing, which slows the flop's output by 25 ps and the
+first buffer behind it by 9 ps (``timing/func/slow_1p08V_125C/setup.rpt`` of
+both sign-off runs). Every later stage and the capture clock are within
+1 ps of ``b14``'s. The loss lies within the record's tolerance
 (2% of the period), and ``record`` passed against the figures of ``b14``.
 ``runs/signoff.csv`` was written again from this run with ``--record``, in a
 commit that changes no flow input.
