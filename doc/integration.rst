@@ -11,9 +11,9 @@ The views are those of release 1.1, a functional ECO on release 1.0's
 routed database that moves the output stage onto the core clock. Figures
 marked with run ``b9`` come from the routed build of that run and its
 sign-off, which the run record "Complete sign-off run" describes. The
-release views come from later runs (``r10`` for release 1.0, ``r11`` for
-release 1.1) and are rebuilt by the commands below, so each figure here must
-be read again from the release build's own files.
+release views come from run ``r12``, which built and signed off both
+releases at commit e6b1707, and are rebuilt by the commands below, so each
+figure here must be read again from the release build's own files.
 
 Hand-off views
 --------------
@@ -395,7 +395,7 @@ identifier without the backslashes, for example
 ``scan/pins.txt`` names the test controls (``scan_en``, the TEST_MODE
 instruction, the shift clocks) and has one row per chain with its name,
 scan input, scan output, flop count and lockup latch count. The chains and
-the scan pins of release 1.1 (run ``r11``). Release 1.0 has 1,829 flops and
+the scan pins of release 1.1 (run ``r12``). Release 1.0 has 1,829 flops and
 10 lockup latches in chain 2. The ECO of release 1.1 removed the two flops of the
 output reset synchronizer and the eight latches at the output tree, and
 added the ``stage_update`` flop.
@@ -483,13 +483,16 @@ package and board adds to these figures.
 Open items
 ----------
 
-Release 1.0 (run ``r10``) is signed off: the sign-off command passed on it
-with ``--release`` and every project check passed in the same ``make
-signoff``. The items below concern integration and are open as of release
-1.1:
+Releases 1.0 and 1.1 are signed off: in run ``r12`` the sign-off command
+passed on both with ``--release`` and every project check passed in the
+same ``make signoff``. The items below concern integration and are open as
+of release 1.1:
 
 * The IDCODE manufacturer field is 0 and needs a JEDEC code and a new
   netlist (interface specification, TAP).
 * The kit's DRC deck passes two wide TopMetal2 lines 4 um apart, which rule
   TM2.bR forbids. ``scripts/check_tm2.py`` checks that rule on the GDS and
   is the check to trust for it.
+* ``MANIFEST.txt`` of release 1.1's views names no commit, since the patched
+  copy that writes them is no git checkout. They come from commit e6b1707
+  with the patches in ``eco/`` applied.

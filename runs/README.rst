@@ -290,6 +290,19 @@ flow's own timing with placement parasitics unless the record says otherwise.
        resized; core clock skew 0.408 ns (slow); drc and lvs pass
      - 1,681,952
      - eco_1_1.rst
+   * - r12
+     - e6b1707, clean clone beside the project, empty build folder
+     - releases 1.0 and 1.1: ``make signoff`` with ``--release`` (release
+       1.0's flow, sign-off and checks, the ECO, release 1.1's sign-off and
+       checks), ``make handoff``
+     - +0.229 (1.0) and +0.228 (1.1), sign-off, every mode
+     - 0
+     - +0.094 (sign-off, fast), both releases
+     - 0
+     - 0 router violations; drc and lvs pass at both releases; netlists and
+       DEF the same as ``r10``'s and ``r11``'s
+     - 1,681,891 (1.0), 1,681,952 (1.1)
+     - release_1_1.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command, written by
 ``signoff run signoff/teq_chip.toml -D build=<r10> --only
@@ -299,7 +312,8 @@ on run ``r10`` after its ``make signoff``, and the rows of
 run ``r11`` before its sign-off run.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
-``scripts/layout_png.py`` from the database (``routed.png`` from run
-``r10``). ``routed_wires.png`` is the flow's final routing picture of run
-``r10`` (``reports/final_routing.webp.png``)
+``scripts/layout_png.py`` from the database (``routed.png`` from release
+1.1's final database of run ``r12``). ``routed_wires.png`` is the flow's
+final routing picture of release 1.1 in run ``r12``
+(``reports/final_routing.webp.png`` of the ECO's build)
 reduced with ``convert -resize 600x -colors 64``.

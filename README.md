@@ -11,7 +11,7 @@ clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
 <img src="runs/routed_wires.png" width="420" alt="routed chip">
 
-The routed chip of release 1.0 (run `r10`, runs/release_1_0.rst): sample
+The routed chip of release 1.1 (run `r12`, runs/release_1_1.rst): sample
 macros in two columns at the bottom, FFT, spectrum and channel-estimate
 macros in two columns at the top, the LLR macro on the east side, logic in
 the central band and in the routing channel between the columns.
@@ -27,23 +27,22 @@ passing, in 2 h 48 min. `make handoff` then wrote the 22 hand-off views on
 the same build without merging or filling the GDS again. Release 1.0 is the
 design that `make` rebuilds first, and the start of release 1.1.
 
-**Release 1.1** moves the output stage from `clk_div4` to the core clock, as
-a functional ECO on release 1.0's routed database (eco/README.rst), so that
-the RTL is a cycle-exact model of the chip at its output pins. Run `r11` applied
-the ECO of commit 9c23612 to run `r10`'s final database (`make final-eco
-eco-synth`, 65 min on 6 threads). The change added 18 cells and its routed
-repair 9 more, it removed 21 (the output reset synchronizer, the eight
-lockup latches of chain 2 and the cells that served only them), and it
-moved or resized none. `signoff run signoff/teq_chip_eco1.toml --release` on
-that build ended with **SIGNOFF PASS teq_chip_eco1: 31 passed** (report marked release, `lock` compared), `frozen` (pins, pin order, outline and
-placement against release 1.0's database) included, and the patched copy's
-checks passed on the ECO's database and netlist (runs/eco_1_1.rst). The
-release 1.1 files are those of commit e9597bf: its ECO script, patches and
-Makefile are 9c23612's, and the bench's recorded latencies moved into
-`tests/cases`. Release 1.1 is **not yet released**: one `make signoff` from a
-clean checkout, which builds release 1.0 and then the ECO and signs off both,
-has not run at one commit (about 4 h 30 min), since `r11` ran the ECO's make
-targets and the sign-off command on `r10`'s build.
+**Release 1.1** is commit e6b1707. It moves the output stage from
+`clk_div4` to the core clock, as a functional ECO on release 1.0's routed
+database (eco/README.rst), so that the RTL is a cycle-exact model of the
+chip at its output pins. One run (`r12`) from a clean clone of e6b1707,
+placed beside the checkout with an empty build folder on 8 threads, ran
+`make signoff SIGNOFF_ARGS=--release`: it built release 1.0, signed it off
+(**SIGNOFF PASS teq_chip: 30 passed**) and ran its checks, applied the ECO
+to release 1.0's final database, and signed off release 1.1 (**SIGNOFF PASS
+teq_chip_eco1: 31 passed**, `frozen` against release 1.0's database
+included) with the patched copy's checks, all passing, in 4 h 56 min. `make
+handoff` then wrote release 1.1's 22 views. The ECO added 27 cells, removed
+21 (the output reset synchronizer, the eight lockup latches of chain 2 and
+the cells that served only them) and moved or resized none. The final
+netlists and DEF files of both releases are byte for byte those of the
+earlier runs `r10` (release 1.0) and `r11` (the ECO on `r10`'s database,
+runs/eco_1_1.rst).
 
 RTL freeze: the RTL was frozen at commit e842952 and changed twice since,
 each time with a reason from a routed timing report. At ee263a1 the BIST mask
@@ -53,7 +52,7 @@ registers on the core clock that take each nibble one core cycle after
 RTL of release 1.0 is frozen at d7782c6. Release 1.1 changes it only through
 eco/rtl.patch.
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r11`, ECO of 9c23612 on `r10`, sign-off with the configuration of e9597bf) | State |
+| Target | Specification | Release 1.0 (`r10`, 59822ac; `r12` gave the same) | Release 1.1 (`r12`, e6b1707) | State |
 |---|---|---|---|---|
 | Iterations per data block | 5 at least | 5 | 5 | met |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | met |
@@ -81,13 +80,14 @@ eco/rtl.patch.
 | Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | 80,840 logic cells | recorded |
 
 Release 1.0's figures come from the sign-off command and the project's
-checks in run `r10` at 59822ac (runs/release_1_0.rst);
+checks in run `r10` at 59822ac (runs/release_1_0.rst), and run `r12`
+repeated every one of them;
 the scan, BIST, reset and TM2 rows from `scripts/scan_sim.py`,
 `scripts/mbist_sim.py`, `scripts/reset_xsim.py` and `scripts/check_tm2.py`,
 and the skew, utilization, chain and hold-cell rows from
 `scripts/check_final.py`, in the same `make signoff`. Release 1.1's
-figures come from the sign-off command on run `r11` and from the patched
-copy's checks on the same build (runs/eco_1_1.rst).
+figures come from the sign-off command and the patched copy's checks in
+the `make signoff` of run `r12` at e6b1707 (runs/release_1_1.rst).
 
 ## Layout of the repository
 
@@ -127,17 +127,18 @@ unmatched SDC names, illegal macros, unconnected supplies), `signoff run
 `scripts/check_floorplan.py`.
 
 `make signoff` builds release 1.0 in `build/teq_chip` from the checkout to
-the final GDS with density fill (1 h 55 min on 8 threads in run `r10`) and
+the final GDS with density fill (1 h 55 min on 8 threads in run `r10`, 2 h 08 min in `r12` beside a CI run) and
 runs the sign-off command (about 45 minutes) and the project's own checks:
 `scripts/check_final.py` (utilization, aspect ratio, chains, hold-buffer
 area, clock insertion and skew of each tree at three corners, macro clock
 advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
 `scripts/mbist_sim.py` and `scripts/reset_xsim.py`. It then copies the
 project into `build/teq_chip_eco1/project`, applies `eco/*.patch`, runs the
-ECO on release 1.0's final database (`make final-eco`, 65 min on 6 threads in run `r11`), and
+ECO on release 1.0's final database (`make final-eco`, 56 min on 8 threads in run `r12`), and
 signs off release 1.1 with `signoff/teq_chip_eco1.toml` and the patched
 copy's checks. `SIGNOFF_ARGS=--release` passes `--release` to both sign-off
 runs. `make signoff-base` and `make signoff-eco` run one release alone.
+The whole `make signoff` took 4 h 56 min on 8 threads in run `r12`.
 
 `make handoff`, run after `make signoff` on the same build, writes release
 1.1's hand-off views (filled GDS, LEF, Liberty at three corners, netlist,
@@ -155,15 +156,19 @@ patch and the IHP SG13G2 kit in `$PDK_ROOT` are required as installed.
 
 ## Open items
 
-Nothing fails in release 1.0, so `signoff/pending` is gone. These remain
-open, in order of weight:
+Nothing fails in either release, so `signoff/pending` is gone. These
+remain open, in order of weight:
 
-- Release 1.1 has not been built and signed off by one `make signoff` from a
-  clean checkout at one commit; run `r11` ran its steps on release 1.0's
-  build of run `r10`. Its hand-off views come from that build.
 - The ECO hangs the output stage's clock subtree on the core tree with the
-  routed balancing's delay estimate; in `r11` the stage's registers landed
+  routed balancing's delay estimate; in `r12` the stage's registers landed
   inside the core window (core skew 0.408 ns at the slow corner).
+- Release 1.1's output stage and its clock branch run at the core rate with
+  hold muxes, 0.22 mW above release 1.0 (runs/eco_1_1.rst). A clock gate on
+  the branch was not tried.
+- The `MANIFEST.txt` of release 1.1's hand-off names no commit (`commit
+  unknown, with changes`), because the patched copy that writes the views is
+  no git checkout. The views of run `r12` come from e6b1707 with the patches
+  in `eco/` applied (runs/release_1_1.rst).
 - The core clock tree meets its skew budget only after the routed clock
   balancing (`flow/clock_balance.tcl`), a routed patch for the tree step,
   which still leaves 1.1 ns of spread at the slow corner. The balancing
