@@ -82,7 +82,9 @@ the simulators' run times. The ECO's final netlist and DEF are byte for
 byte those of run ``r11``, although ``r11`` ran the ECO on 6 threads and
 this run on 8. The ECO edit logged the same lines as in ``r11`` (tap on
 ``clknet_3_6_2_core_clk_regs`` at an estimated 2.406 ns, output reset from
-``net34464``, 18 cells added or moved, 69 nets routed again).
+``net34464``, 18 cells added or moved, 69 nets routed again), and every
+figure of release 1.1's sign-off report is that of ``r11`` but the
+simulators' run times.
 
 Figures
 -------
