@@ -110,8 +110,8 @@ the `make signoff` of run `r12` at e6b1707 (runs/release_1_1.rst).
 ## Running
 
 CI (`bash .ci/run` from a fresh clone with an empty HOME) passed at commit
-811f0ea in 15 min 7 s, and again at e97857c in 15 min 3 s after the ECO's
-design description and bench notes changed. Later commits change documents only.
+e97857c in 15 min 3 s, and at b6dd9e6, which records release 1.1, in
+15 min 3 s. Later commits change documents only.
 
 The test command, which CI runs, is
 
