@@ -127,7 +127,7 @@ unmatched SDC names, illegal macros, unconnected supplies), `signoff run
 `scripts/check_floorplan.py`.
 
 `make signoff` builds release 1.0 in `build/teq_chip` from the checkout to
-the final GDS with density fill (1 h 55 min on 8 threads in run `r10`, 2 h 08 min in `r12` beside a CI run) and
+the final GDS with density fill (1 h 55 min on 8 threads in run `r10`) and
 runs the sign-off command (about 45 minutes) and the project's own checks:
 `scripts/check_final.py` (utilization, aspect ratio, chains, hold-buffer
 area, clock insertion and skew of each tree at three corners, macro clock
@@ -138,7 +138,7 @@ ECO on release 1.0's final database (`make final-eco`, 56 min on 8 threads in ru
 signs off release 1.1 with `signoff/teq_chip_eco1.toml` and the patched
 copy's checks. `SIGNOFF_ARGS=--release` passes `--release` to both sign-off
 runs. `make signoff-base` and `make signoff-eco` run one release alone.
-The whole `make signoff` took 4 h 56 min on 8 threads in run `r12`.
+The whole `make signoff` takes about 5 hours on 8 threads (runs/release_1_1.rst).
 
 `make handoff`, run after `make signoff` on the same build, writes release
 1.1's hand-off views (filled GDS, LEF, Liberty at three corners, netlist,
