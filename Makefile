@@ -54,13 +54,13 @@ route: cts
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(BUILD)/logs/5_4_eco.done
 
-# The core clock tree is balanced on the extracted wires in two passes, the second correcting the
-# first's estimates. Routed repair of slew, capacitance, setup and hold then follows on the extracted
-# wires: extraction in a session of its own, then the repair and an incremental route in place. The
-# second pass mends what the first pass's rerouting moves. On run b11 one pass ended at -0.01 ns of
+# The core clock tree is balanced on the extracted wires in three passes, each correcting what the
+# passes before it estimated. Routed repair of slew, capacitance, setup and hold then follows on the
+# extracted wires: extraction in a session of its own, then the repair and an incremental route in
+# place. The second repair pass mends what the first pass's rerouting moves. On run b11 one pass ended at -0.01 ns of
 # hold in its own view and a second at +0.10 ns.
 $(BUILD)/logs/5_4_eco.done: $(RESULTS)/5_route.odb
-	for pass in 1 2; do \
+	for pass in 1 2 3; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract_$$pass EXTRACT_STEM=5_4_clock || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=5_4_clock_$$pass CORNERS=slow || exit 1; \
 	done

@@ -562,17 +562,24 @@ corner's, so 0.5 ns at the slow corner lies under both budgets. Going down
 the tree from the pad, a buffer whose registers all fit in the window, less
 0.06 ns at each side, is moved as a whole. Otherwise the buffers below it
 are examined. A moved buffer is fed through a tap buffer (``sg13g2_buf_8``,
-``*_balance_tap``) beside the driver of the tree net, in the same clock
-domain (ungated, or behind the same clock gate), whose arrival brings the
-registers inside. The tap's delay with its wire is estimated as
-0.115 ns plus 0.135 ns per mm. A net with eight loads is never chosen, and a
-move whose best net misses by more than 0.1 ns is left out. A subtree that
-holds the divider's or the mux's feed is never moved, so the output stage
-keeps its place. Where the registers at a macro's pins move by more than
-0.1 ns on average against the macro's clock, the macro's feed moves with
-them, so that the advance holds. The changed nets are routed again
-incrementally. The step runs twice, each time on a new extraction, and the
-second pass leaves the database alone when every subtree lies inside.
+``*_balance_tap``) beside the driver of a tree net in the same clock domain
+(ungated, or behind the same clock gate), followed by a chain of
+``sg13g2_buf_2`` where the tap alone would bring the registers in early. A
+feed tap that already drives a chain, such as the tree step's gate and macro
+feeds, lengthens or shortens its chain instead. Each pass measures both
+delays on its own extraction: the tap's delay with its wire is fitted over
+the taps that drive one pin directly, and a chain buffer's delay is the
+median over the chains. A net with eight loads is never chosen, and neither
+is a net driven by one of the project's feed taps, feed buffers or chain
+buffers, since an 8 fF tap input on a ``sg13g2_buf_2`` link delays the whole
+branch behind it. A move whose best net and chain miss by more than 0.1 ns
+is left out. A subtree that holds the divider's or the mux's feed is never
+moved, so the output stage keeps its place. Where the registers at a
+macro's pins move by more than 0.1 ns on average against the macro's clock,
+the macro's feed moves with them, so that the advance holds. The changed
+nets are routed again incrementally. The step runs three times, each time on
+a new extraction, and a pass leaves the database alone when every subtree
+lies inside.
 
 On the routed database of ``b12`` the first pass moved seven subtrees and
 six macro feeds, and detailed routing ended with no violation. The skew fell

@@ -1,13 +1,16 @@
 # The tree step balances on placement estimates, which run straight where the routed tree nets go round
 # the north macros. In run b12 the wrapper registers of u_work1 and u_spec1 arrived 0.5 ns after the
 # core median and the fft branch 0.3 ns ahead of it. A subtree whose registers leave the window is hung,
-# through a tap buffer, on a tree net of its own clock domain whose routed arrival brings it inside.
+# through a tap buffer and a chain of sg13g2_buf_2 where the tap alone would be early, on a tree net of
+# its own clock domain whose routed arrival brings it inside. A tap that already feeds a chain first
+# lengthens or shortens that chain.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/repair_procs.tcl
+source $::env(PROJECT_ROOT)/flow/clock_chain.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
@@ -155,7 +158,9 @@ while {[llength $queue]} {
   set last [tcl::mathfunc::max {*}$arrivals]
   if {$first >= $low && $last <= $high} continue
   set master [[[$block findInst $node] getMaster] getName]
-  if {$last - $first <= $window - 2 * $margin && [string match sg13g2_buf_* $master] && ![feeds_output_stage $node]} {
+  set movable [expr {[string match sg13g2_buf_* $master] && ![string match *_delay_* $node]
+    && ![string match *_clock_buffer $node] && ![feeds_output_stage $node]}]
+  if {$last - $first <= $window - 2 * $margin && $movable} {
     if {$last > $high} {
       set shift [expr {max($high - $margin - $last, $low + $margin - $first)}]
     } else {
@@ -222,7 +227,9 @@ foreach inst [$block getInsts] {
 }
 
 # Tree nets of each domain that can take a tap: a buffer or gate drives them, they carry fewer than
-# eight loads, and they are not the project's own feed nets.
+# eight loads, and they are not the project's own feed or chain nets. In run b19 five taps on two
+# chain nets of u_cg_mmse (sg13g2_buf_2, 2.5 fF input against 8 fF for each tap) made that domain
+# 0.4 ns later than its own moves had planned.
 proc tap_nets {} {
   global net_domain node_shift block dbu
   set nets {}
@@ -231,7 +238,8 @@ proc tap_nets {} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver_inst [$driver getInst]
-    if {[string match *_clock_tap [$driver_inst getName]] || [string match *_clock_buffer [$driver_inst getName]]} continue
+    set driver_name [$driver_inst getName]
+    if {[string match *_tap $driver_name] || [string match *_clock_buffer $driver_name] || [string match *_delay_* $driver_name]} continue
     if {[llength [$net getITerms]] - 1 >= 8} continue
     lassign [$driver getAvgXY] found x y
     set arrival [late_arrival [$driver_inst getName]/[[$driver getMTerm] getName]]
@@ -244,12 +252,78 @@ proc tap_nets {} {
   return $nets
 }
 
-# A tap buffer (sg13g2_buf_8) beside the chosen net's driver feeds the node. Its delay with the wire to
-# the node was read from run b12: 0.115 ns beside it, 0.256 ns at 1.05 mm.
 if {![llength $moves]} {
   puts "clock balance: every subtree inside the window, database unchanged"
   exit
 }
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# The chain behind a tap buffer <prefix>_tap: its prefix, its length and the one pin that it drives
+# (NULL where it drives several).
+proc chain_of {tap} {
+  set block [ord::get_db_block]
+  set prefix [string range [$tap getName] 0 end-4]
+  set count 0
+  while {[$block findInst ${prefix}_delay_[expr {$count + 1}]] ne "NULL"} {
+    incr count
+  }
+  set net [expr {$count ? [$block findNet ${prefix}_link_$count] : [[$tap findITerm X] getNet]}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [list $prefix $count [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]]
+}
+
+# A tap buffer (sg13g2_buf_8) is placed beside the chosen net's driver. Its delay with the wire to the
+# node is fitted on this pass's extracted wires over the taps that drive one pin directly, and the delay
+# of a chain buffer is the median over the chains. Run b12 gave 0.115 ns beside the node and 0.256 ns
+# at 1.05 mm, which stands in where fewer than four taps can be measured.
+set distances {}
+set tap_delays {}
+set link_delays {}
+foreach inst [$block getInsts] {
+  if {![string match *_tap [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  lassign [chain_of $inst] prefix count load
+  if {$load eq "NULL"} continue
+  set load_arrival [late_arrival [pin_name $load]]
+  if {$count} {
+    lappend link_delays [expr {($load_arrival - [late_arrival ${prefix}_delay_1/A]) / $count}]
+    continue
+  }
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  lassign [$load getAvgXY] found load_x load_y
+  lappend distances [expr {double(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+  lappend tap_delays [expr {$load_arrival - [late_arrival [$inst getName]/A]}]
+}
+set tap_delay 0.115
+set tap_slope 0.000135
+set samples [llength $distances]
+if {$samples >= 4} {
+  set mean_distance [expr {[tcl::mathop::+ {*}$distances] / $samples}]
+  set mean_delay [expr {[tcl::mathop::+ {*}$tap_delays] / $samples}]
+  set sxx 0.0
+  set sxy 0.0
+  foreach distance $distances delay $tap_delays {
+    set sxx [expr {$sxx + ($distance - $mean_distance) ** 2}]
+    set sxy [expr {$sxy + ($distance - $mean_distance) * ($delay - $mean_delay)}]
+  }
+  if {$sxx > 0 && $sxy > 0} {
+    set tap_slope [expr {$sxy / $sxx}]
+    set tap_delay [expr {$mean_delay - $tap_slope * $mean_distance}]
+  }
+}
+set link_delay 0.18
+if {[llength $link_delays]} {
+  set link_delay [lindex [lsort -real $link_delays] [expr {[llength $link_delays] / 2}]]
+}
+puts [format "clock balance: tap %.3f ns + %.3f ns/mm over %d taps, chain buffer %.3f ns over %d chains" \
+  $tap_delay [expr {1000 * $tap_slope}] $samples $link_delay [llength $link_delays]]
 
 set state [routed_state]
 set masters [lindex $state 0]
@@ -258,6 +332,7 @@ remove_fillers
 global_route -start_incremental
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set moved 0
+set chained 0
 set emptied {}
 foreach move $moves {
   lassign $move node shift registers first last
@@ -265,6 +340,21 @@ foreach move $moves {
   set input [input_of $inst]
   set input_arrival [late_arrival $node/[[$input getMTerm] getName]]
   set wanted [expr {$input_arrival + $shift}]
+
+  # A tap whose chain can take the shift keeps its net.
+  if {[string match *_tap $node]} {
+    lassign [chain_of $inst] prefix count load
+    set links [expr {max(0, $count + round($shift / $link_delay))}]
+    if {$load ne "NULL" && $links != $count} {
+      lassign [$load getAvgXY] found load_x load_y
+      set_chain $prefix [[$inst findITerm X] getNet] $load $links $load_x $load_y
+      incr chained
+      puts [format "clock balance: %-44s %4d registers %.3f to %.3f ns, shift %+.3f ns, chain of %d buffers now %d, error %+.3f ns" \
+        $node $registers $first $last $shift $count $links [expr {($links - $count) * $link_delay - $shift}]]
+      continue
+    }
+  }
+
   lassign [$input getAvgXY] found x y
   set x [expr {double($x) / $dbu}]
   set y [expr {double($y) / $dbu}]
@@ -275,10 +365,12 @@ foreach move $moves {
     lassign $candidate net domain arrival net_x net_y
     if {$domain ne [dict get $domain_of $node] || [$net getName] in $below || $net eq [dict get $parent_net $node]} continue
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    set estimate [expr {$arrival + 0.115 + 0.000135 * $distance}]
-    set cost [expr {abs($estimate - $wanted) + 0.0001 * $distance}]
+    set estimate [expr {$arrival + $tap_delay + $tap_slope * $distance}]
+    set links [expr {max(0, round(($wanted - $estimate) / $link_delay))}]
+    set error [expr {$estimate + $links * $link_delay - $wanted}]
+    set cost [expr {abs($error) + 0.0001 * $distance + 0.01 * $links}]
     if {$cost < $best_cost} {
-      set best [list $net $estimate $net_x $net_y]
+      set best [list $net $estimate $net_x $net_y $links $error]
       set best_cost $cost
     }
   }
@@ -286,39 +378,38 @@ foreach move $moves {
     puts "clock balance: no tap net for $node"
     continue
   }
-  lassign $best net estimate net_x net_y
-  if {abs($estimate - $wanted) > 0.1} {
-    puts [format "clock balance: %s left, the nearest tap misses by %.3f ns" $node [expr {$estimate - $wanted}]]
+  lassign $best net estimate net_x net_y links error
+  if {abs($error) > 0.1} {
+    puts [format "clock balance: %s left, the nearest tap misses by %.3f ns" $node $error]
     continue
   }
 
-  # A node that the first pass moved already has a feed of this name, which the cleanup below removes.
+  # A node that an earlier pass moved already has a feed of this name, which the cleanup below removes.
   set base [string map {. _ / _ [ _ ] {}} $node]_balance
   set name $base
   set index 1
-  while {[$block findInst ${name}_tap] ne "NULL" || [$block findNet $name] ne "NULL"} {
+  while {[$block findInst ${name}_tap] ne "NULL" || [$block findNet $name] ne "NULL" || [$block findInst ${name}_delay_1] ne "NULL"} {
     incr index
     set name ${base}_$index
   }
   set tap [odb::dbInst_create $block $tap_master ${name}_tap]
   set feed [odb::dbNet_create $block $name]
   $feed setSigType CLOCK
-  $input disconnect
-  $input connect $feed
   [$tap findITerm X] connect $feed
   [$tap findITerm A] connect $net
   $tap setLocation [expr {round($net_x * $dbu)}] [expr {round($net_y * $dbu)}]
   $tap setPlacementStatus PLACED
+  set_chain $name $feed $input $links [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set index [lsearch -exact -index 0 $nets $net]
   if {[llength [$net getITerms]] - 1 >= 8} {
     set nets [lreplace $nets $index $index]
   }
   lappend emptied [[dict get $parent_net $node] getName]
   incr moved
-  puts [format "clock balance: %-44s %4d registers %.3f to %.3f ns, shift %+.3f ns, input %.3f ns, tap on %s at %.3f ns, estimate %.3f ns" \
-    $node $registers $first $last $shift $input_arrival [$net getName] [lindex $best 1] $estimate]
+  puts [format "clock balance: %-44s %4d registers %.3f to %.3f ns, shift %+.3f ns, input %.3f ns, tap on %s at %.3f ns, %d chain buffers, error %+.3f ns" \
+    $node $registers $first $last $shift $input_arrival [$net getName] $estimate $links $error]
 }
-puts "clock balance: $moved subtrees moved"
+puts "clock balance: $moved subtrees moved, $chained chains changed"
 
 # A tree buffer whose only load has moved is removed, and so is each buffer above it that is then left
 # without a load.
