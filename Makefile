@@ -97,22 +97,34 @@ $(BUILD)/logs/6_final.done: $(BUILD)/logs/5_4_eco.done $(SEAL)
 $(FILLED): $(BUILD)/logs/6_final.done flow/fill_density.py
 	klayout -b -r flow/fill_density.py -rd input=$(RESULTS)/6_final.gds -rd topcell=teq_chip -rd output=$@ -rd threads=4
 
-# The installed sign-off command, then the project's own checks of what it does not measure. Every check
-# runs, and the target fails if any of them failed.
+# The installed sign-off command and the project's own checks of what it does not measure. The checks
+# that read only the final build run beside the sign-off command, with their logs and simulations in
+# build/checks, outside the build folder that the sign-off command copies; check_final reads the
+# sign-off's extraction and runs after it. Every check runs, and the target fails if any of them failed.
 # extra arguments of the sign-off command, for example SIGNOFF_ARGS=--release
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_ARGS ?=
+CHECKS ?= build/checks
 
 signoff: final
+	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
 	status=0; \
+	$${PYTHON_EXE:-python3} scripts/check_tm2.py $(FILLED) > $(CHECKS)/tm2.log 2>&1 & tm2=$$!; \
+	python3 scripts/scan_sim.py $(BUILD) --work $(CHECKS)/scan > $(CHECKS)/scan.log 2>&1 & scan=$$!; \
+	python3 scripts/mbist_sim.py $(BUILD) --work $(CHECKS)/mbist > $(CHECKS)/mbist.log 2>&1 & mbist=$$!; \
+	python3 scripts/reset_xsim.py $(BUILD) --work $(CHECKS)/reset > $(CHECKS)/reset.log 2>&1 & reset=$$!; \
+	python3 scripts/power_checks.py --netlist $(RESULTS)/1_2_yosys.v --work $(CHECKS)/power_synth --jobs 2 \
+	  > $(CHECKS)/power_synth.log 2>&1 & power_synth=$$!; \
+	python3 scripts/power_checks.py --netlist $(RESULTS)/6_final.v --work $(CHECKS)/power_final --jobs 2 \
+	  > $(CHECKS)/power_final.log 2>&1 & power_final=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	openroad -python -exit -no_splash scripts/check_final.py $(BUILD) --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \
-	$${PYTHON_EXE:-python3} scripts/check_tm2.py $(FILLED) || status=1; \
-	python3 scripts/scan_sim.py $(BUILD) || status=1; \
-	python3 scripts/mbist_sim.py $(BUILD) || status=1; \
-	python3 scripts/reset_xsim.py $(BUILD) || status=1; \
-	python3 scripts/power_checks.py --netlist $(RESULTS)/1_2_yosys.v --work $(BUILD)/power/synth || status=1; \
-	python3 scripts/power_checks.py --netlist $(RESULTS)/6_final.v --work $(BUILD)/power/final || status=1; \
+	wait $$tm2 || status=1; cat $(CHECKS)/tm2.log; \
+	wait $$scan || status=1; cat $(CHECKS)/scan.log; \
+	wait $$mbist || status=1; cat $(CHECKS)/mbist.log; \
+	wait $$reset || status=1; cat $(CHECKS)/reset.log; \
+	wait $$power_synth || status=1; cat $(CHECKS)/power_synth.log; \
+	wait $$power_final || status=1; cat $(CHECKS)/power_final.log; \
 	exit $$status
 
 # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, scan chains and test pins. The
