@@ -385,6 +385,17 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - drc and lvs pass; sign-off fails only on three pending rows with nothing left under them; core clock skew 0.854 ns (slow)
      - 1,640,444; power 45.65 mW
      - clock_2_0.rst
+   * - t1
+     - 1cbac82
+     - trial: the routed clock balancing's three passes on ``b19``'s routed
+       database from before its balancing, no routed repair
+     -
+     -
+     -
+     -
+     - 0 after each pass's detailed route
+     - core clock skew 0.602 ns (slow), 0.277 ns (fast)
+     - clock_2_0.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command, written by
 the ``make signoff SIGNOFF_ARGS=--record`` of run ``b19`` (commit 09ead97),

@@ -219,3 +219,60 @@ run on the same build beside the sign-off command: scan (six chains of
 1,828 to 1,829 flops, 40 lockup latches), BIST pass and fail, reset (0 of
 16 unknown), TM2.bR (0), utilization 52.6%, hold cells 3.81%, and the power
 checks (218 of 218 on both netlists) pass; ``CLOCK_SKEW`` fails as above.
+
+Trial t1: routed balancing with chains
+--------------------------------------
+
+Commit 1cbac82 changes ``flow/clock_balance.tcl`` as run ``b19`` asked. A
+feed tap that drives a chain lengthens or shortens it, a new tap gets a
+chain of ``sg13g2_buf_2`` where it alone would be early, both delays are
+measured on each pass's extraction, and a third pass runs. Trial ``t1`` ran
+the three passes on ``b19``'s routed database from before its balancing
+(``5_3_fillcell.odb``), 8 threads, and extracted once more for the clock
+report (``scripts/clock_report.tcl``, slow and fast corners). The routed
+repair was not run, so hold buffers and slew buffers are absent.
+
+The first pass measured the tap at 0.102 ns plus 0.161 ns per mm over 16
+taps, within 0.03 ns of the old model (0.115 ns plus 0.135 ns per mm) up to
+1 mm, and a chain buffer at 0.132 ns over 45 chains. The model therefore
+did not cause ``b19``'s overshoot. In ``b19``'s first pass five taps had
+been hung on two chain nets of ``u_cg_mmse`` (``..._clock_link_4`` and
+``_5``, each driven by a ``sg13g2_buf_2``), and the whole branch then
+arrived about 0.4 ns late. Nets driven by a feed tap, feed buffer or chain
+buffer are no longer offered as taps. With that, the ``u_cg_mmse`` branch
+landed where its moves planned.
+
+.. code-block:: text
+
+   clock balance: 10769 registers at 2.446 to 3.574 ns, window 2.783 to 3.283 ns, 959 outside
+   clock balance: tap 0.102 ns + 0.161 ns/mm over 16 taps, chain buffer 0.132 ns over 45 chains
+   clock balance: u_core_u_work0_u_cg_request_u_icg_clock_tap   136 registers 3.366 to 3.574 ns, shift -0.351 ns, chain of 13 buffers now 10, error -0.044 ns
+   clock balance: 13 subtrees moved, 13 chains changed
+   clock balance: 10769 registers at 2.792 to 3.484 ns, window 2.804 to 3.304 ns, 19 outside
+   clock balance: 3 subtrees moved, 1 chains changed
+   clock balance: 10769 registers at 2.803 to 3.417 ns, window 2.827 to 3.327 ns, 250 outside
+   clock balance: 1 subtrees moved, 4 chains changed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock, extracted
+     - ``b19`` (two passes, after the routed repair)
+     - Trial ``t1`` (three passes, before the routed repair)
+     - Budget
+   * - Skew, slow corner
+     - 0.854 ns
+     - 0.602 ns (2.851 to 3.453 ns)
+     - 0.70 ns
+   * - Skew, fast corner
+     - 0.378 ns
+     - 0.277 ns (1.165 to 1.442 ns)
+     - 0.35 ns
+   * - Macro advance, slow corner
+     - 0.408 to 1.180 ns
+     - 0.491 to 1.136 ns
+     -
+
+The third pass found two ``u_cg_mmse`` subtrees late with no earlier tap
+(0.35 and 0.44 ns off) and left them, so the latest registers are still
+``u_cg_mmse``'s. The typical corner was not extracted in the trial.
