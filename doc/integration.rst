@@ -7,13 +7,16 @@ The integrator bonds its 61 pads and builds the board as the interface
 specification states. Nothing inside the seal ring
 is meant to be changed at integration.
 
-The project builds release 1.1's function, the output stage on the core
-clock. Release 1.1 itself was signed off in run ``r12`` as a functional ECO
-on release 1.0's routed database, and its views were written from that
-build at commit e6b1707. Figures marked with run ``b9`` come from the
-routed build of that run and its sign-off, which the run record "Complete
-sign-off run" describes. Every figure here must be read again from the
-release build's own files.
+The project builds release 2.0: release 1.1's function, with the output
+stage on the core clock, at lower power, with spare cells and IDCODE
+revision ties for metal-only revisions. Its release run ``r20`` at commit
+97abc76 passed every check but the sign-off command's record, whose setup
+slack it exceeded, and its views were written from that build. The release
+is signed off once a release run at a commit that holds ``r20``'s record
+passes.
+Figures marked with run ``b9`` describe the outline, the pads and the board
+loads, which no release has changed since. Every figure here must be read
+again from the release build's own files.
 
 Hand-off views
 --------------
@@ -27,8 +30,7 @@ layout and runs the sign-off, which extracts the parasitics at each corner.
    make signoff
    make handoff
 
-Without a sign-off run the script can extract the parasitics itself, here
-for release 1.0:
+Without a sign-off run the script can extract the parasitics itself:
 
 .. code-block:: text
 
@@ -390,11 +392,8 @@ identifier without the backslashes, for example
 
 ``scan/pins.txt`` names the test controls (``scan_en``, the TEST_MODE
 instruction, the shift clocks) and has one row per chain with its name,
-scan input, scan output, flop count and lockup latch count. The chains and
-the scan pins of release 1.1 (run ``r12``). Release 1.0 has 1,829 flops and
-10 lockup latches in chain 2. Release 1.1 removed the two flops of the
-output reset synchronizer and the eight latches at the output tree, and
-added the ``stage_update`` flop.
+scan input, scan output, flop count and lockup latch count. The chains of
+release 2.0 (run ``r20``) are below. The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -407,22 +406,22 @@ added the ``stage_update`` flop.
    * - 0
      - ``adc_data[0]``
      - ``out_data[0]``
-     - 1,829
-     - 30
+     - 1,828
+     - 28
    * - 1
      - ``adc_data[1]``
      - ``out_data[1]``
-     - 1,830
-     - 12
+     - 1,829
+     - 10
    * - 2
      - ``adc_data[2]``
      - ``out_data[2]``
-     - 1,828
+     - 1,829
      - 2
    * - 3
      - ``adc_data[3]``
      - ``out_data[3]``
-     - 1,830
+     - 1,828
      - 0
    * - 4
      - ``adc_data[4]``
@@ -432,7 +431,7 @@ added the ``stage_update`` flop.
    * - 5
      - ``adc_data[5]``
      - ``out_start``
-     - 1,830
+     - 1,829
      - 0
 
 The TAP's flops are on ``tck`` and are not in the chains.
@@ -450,39 +449,49 @@ supply. The grid is described in the power grid specification.
 
 The limit is a static drop of 2% per rail at 1.25 times the power of the
 peak workload (five back-to-back iterations while the next block streams
-in), which is 1.6% at the workload's own power. Sign-off of run ``b9``
-measured that power on the final netlist as 76.15 mW at the typical corner,
-and a static drop with each rail fed only at its six pads:
+in), which is 1.6% at the workload's own power. Sign-off of release 2.0's
+run ``r20`` measured that power on the final netlist as 45.27 mW at the
+typical corner, and a static drop with each rail fed only at its six pads:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Run ``b9``, at the peak workload power
+     - Run ``r20``, at the peak workload power
      - At 1.25 times that power (linear)
      - Limit at 1.25 times
    * - ``VDD``
-     - 0.34% (4.10 mV)
-     - 0.43% (5.13 mV)
+     - 0.30% (3.58 mV)
+     - 0.37% (4.48 mV)
      - 2% (24 mV)
    * - ``VSS``
-     - 0.38% (4.59 mV)
-     - 0.48% (5.74 mV)
+     - 0.36% (4.27 mV)
+     - 0.44% (5.33 mV)
      - 2% (24 mV)
 
-The figures at 1.25 times scale those of run ``b9``, since static drop is
+The figures at 1.25 times scale those of run ``r20``, since static drop is
 linear in current.
-The pads' own current (3.6 mW in run ``b9``) is left out, and ``IOVDD`` and
+The pads' own current (3.6 mW in run ``r20``) is left out, and ``IOVDD`` and
 ``IOVSS`` were not analysed because they feed no core cell. The drop of the
 package and board adds to these figures.
+
+Metal-only revisions
+--------------------
+
+Release 2.0 is the base for revisions that change metal and vias alone. It
+carries 126 spare groups of 13 cells over the standard-cell area and four
+revision ties that give the IDCODE version bits (Floorplan and clocking,
+sections Spare cells and Revision ties). The version reads 0. A revision
+that sets version 1 moves one load connection per bit from the tie-low to
+the tie-high of the spare group beside it, and the bench's expected IDCODE
+changes with it.
 
 Open items
 ----------
 
-Releases 1.0 and 1.1 are signed off: in run ``r12`` the sign-off command
-passed on both with ``--release`` and every project check passed in the
-same ``make signoff``. The items below concern integration and are open as
-of release 1.1:
+Releases 1.0 and 1.1 are signed off. Release 2.0's run ``r20`` passed every
+project check and every check of the sign-off command but the record. The
+items below concern integration and are open as of release 2.0:
 
 * The IDCODE manufacturer field is 0 and needs a JEDEC code and a new
   netlist (interface specification, TAP).

@@ -248,6 +248,38 @@ was not made, since it moves the fetch's timing.
 The FFT's input registers (``din0_q``, ``din1_q``) were not gated, since
 they change in 96% of the cycles in which the FFT's clock runs.
 
+Release 2.0 draws 45.27 mW over the peak window in its release run ``r20``,
+41.5% below release 1.1's 77.40 mW and 20.5 mW under the goal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (``r12``)
+     - Release 2.0 (``r20``)
+   * - Clock tree
+     - 30.3 mW
+     - 11.00 mW
+   * - Sequential
+     - 23.7 mW
+     - 12.19 mW
+   * - Macros
+     - 12.4 mW
+     - 12.42 mW
+   * - Combinational
+     - 7.3 mW
+     - 6.06 mW
+   * - Pads
+     - 3.6 mW
+     - 3.60 mW
+   * - Total
+     - 77.40 mW
+     - 45.27 mW
+
+The result lies about 5 mW above the estimate of 40 mW, which left out the
+gates' own power and the buffers that balance the gated branches. The group
+split was not compared with the estimate.
+
 Static drop budget
 ------------------
 

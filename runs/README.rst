@@ -396,13 +396,26 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - 0 after each pass's detailed route
      - core clock skew 0.602 ns (slow), 0.277 ns (fast)
      - clock_2_0.rst
+   * - r20
+     - 97abc76 from a clean clone
+     - release 2.0 run: flow to the filled GDS, ``make signoff
+       SIGNOFF_ARGS=--release``, the project's checks and ``make handoff``
+     - +0.469 (sign-off, every mode)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 0 (global route)
+     - drc and lvs pass; every check passes but the record (setup slack
+       0.223 ns better than recorded); core clock skew 0.626 ns (slow)
+     - 1,631,675; power 45.27 mW
+     - release_2_0.rst
 
-``signoff.csv`` holds the main figures of the sign-off command, written by
-the ``make signoff SIGNOFF_ARGS=--record`` of run ``b19`` (commit 09ead97),
-the release 2.0 candidate. Release 1.0's figures of run ``r10`` stood there
-before; release 2.0 moved power, cell area and wire length out of their
-bounds. A change that moves the figures again, such as the routed clock
-balancing that the core skew still needs, writes the file again.
+``signoff.csv`` holds the main figures of the sign-off command of release
+2.0's run ``r20`` (commit 97abc76). The file was written on that run's build
+with ``signoff run --only slack,power,placement,routing,exceptions,constrained
+--record``, after the release run had found its setup slack 0.223 ns better
+than the candidate ``b19``'s record. It renewed 13 figures. The bench and
+synthesis figures, which it did not renew, are the same in ``b19`` and
+``r20`` (release_2_0.rst).
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from release
@@ -410,5 +423,5 @@ Pictures: ``placed.png`` and ``routed.png`` are drawn by
 final routing picture of release 1.1 in run ``r12``
 (``reports/final_routing.webp.png`` of the ECO's build)
 reduced with ``convert -resize 600x -colors 64``.
-``routed_2_0_candidate.png`` is drawn by ``scripts/layout_png.py`` from the
-final database of the release 2.0 candidate, run ``b19`` (commit 09ead97).
+``routed_2_0.png`` is drawn by ``scripts/layout_png.py`` from the final
+database of release 2.0, run ``r20`` (commit 97abc76).

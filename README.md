@@ -9,12 +9,13 @@ iterations, and sends the decoded bits out on a 4-bit bus with a forwarded
 clock. It is one flat chip in IHP SG13G2 with 61 pads and 11 SRAM macros,
 clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
-<img src="runs/routed_wires.png" width="420" alt="routed chip">
+<img src="runs/routed_2_0.png" width="420" alt="routed chip">
 
-The routed chip of release 1.1 (run `r12`, runs/release_1_1.rst): sample
-macros in two columns at the bottom, FFT, spectrum and channel-estimate
-macros in two columns at the top, the LLR macro on the east side, logic in
-the central band and in the routing channel between the columns.
+The routed chip of release 2.0 (run `r20`, runs/release_2_0.rst): pads in
+green (signal), red (core supply) and yellow (I/O supply), sample macros in
+two columns at the bottom, FFT, spectrum and channel-estimate macros in two
+columns at the top, the LLR macro on the east side, and the logic in the
+central band and in the channels between the macro rows.
 
 ## Releases
 
@@ -33,39 +34,45 @@ new layout. The bench and the six decoding cases of release 1.1 are locked,
 and every nibble must leave the pins in the core cycle in which release 1.1
 sends it.
 
-**Release 2.0** is in progress: release 1.1's function at 65.8 mW at most
-over the peak workload window (15% below release 1.1's 77.4 mW), with spare
-cells and IDCODE revision ties for later metal-only revisions. Its changes
-are in: smaller clock-tree buffers, 44 clock gates on 2,977 flops that
-mostly hold (doc/power.rst, runs/power_1_1.rst), 126 spare groups and four
-revision ties (doc/floorplan.rst, runs/spares_2_0.rst), and the checks of
-each power change (`scripts/power_checks.py`). The tree step now balances
-the 50 gated branches through chains of buffers, splits roots over eight
-loads and moves leaf buffers to their registers, and the routed repair
-buffers data pins that `repair_design` leaves over slew (doc/floorplan.rst,
-runs/clock_2_0.rst). The candidate build `b19` (09ead97) is in the column
-below. Its core clock skew, 0.854 / 0.559 / 0.378 ns against 0.70 / 0.49 /
-0.35 ns, is still over budget, since the routed balancing left five
-subtrees outside its window, so release 2.0 is not signed off yet.
+**Release 2.0** is release 1.1's function at 45.27 mW over the peak
+workload window, against a goal of 65.8 mW (15% below release 1.1's
+77.4 mW), with spare cells and IDCODE revision ties for later metal-only
+revisions. Its changes: smaller clock-tree buffers, 44 clock gates on 2,977
+flops that mostly hold (doc/power.rst, runs/power_1_1.rst), 126 spare groups
+and four revision ties (doc/floorplan.rst, runs/spares_2_0.rst), the checks
+of each power change (`scripts/power_checks.py`), and the clock work that
+keeps the gated branches inside the skew budget: the tree step balances the
+50 gated branches through chains of buffers, and the routed balancing
+lengthens, shortens or adds chains on measured delays in three passes
+(doc/floorplan.rst, runs/clock_2_0.rst).
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 candidate (`b19`, 09ead97), not signed off |
+The release run `r20` built commit 97abc76 from a clean clone with `make
+signoff SIGNOFF_ARGS=--release` (runs/release_2_0.rst). Every project check
+passed, the core clock skew among them, and the sign-off command passed 29
+checks but ended **SIGNOFF FAIL** on one: `record`. Setup slack improved
+from the recorded +0.246 ns (candidate `b19`) to +0.469 ns, outside the
+record's 0.174 ns tolerance. `runs/signoff.csv` now holds `r20`'s figures,
+so release 2.0 is not signed off until a release run at a commit that holds
+them passes.
+
+| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 run (`r20`, 97abc76), not signed off (record) |
 |---|---|---|---|---|
 | Iterations per data block | 5 at least | 5 | 5 | 5 |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | 46,376 on RTL and both netlists |
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.229 ns (worst of all modes) | +0.228 ns | +0.246 ns |
-| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (worst of all modes and corners); output hold met | +0.094 ns | +0.092 ns (shift, fast) |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.229 ns (worst of all modes) | +0.228 ns | +0.469 ns |
+| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (worst of all modes and corners); output hold met | +0.094 ns | +0.094 ns (shift, fast) |
 | Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 slack items at slow, typical and fast | 105 of 105 | 105 of 105 |
 | Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks: every item passes |
-| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | met | met, worst 102.4 ps |
-| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.409 / 0.343 / 0.296 ns; adc_clk, clk_div4 and tck within budget | 0.408 / 0.342 / 0.295 ns with the stage on `clk`; `clk_div4` feeds only the `out_clk` pad (not judged) | **missed**: 0.854 / 0.559 / 0.378 ns |
+| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | met | met, worst 103.4 ps |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.409 / 0.343 / 0.296 ns; adc_clk, clk_div4 and tck within budget | 0.408 / 0.342 / 0.295 ns with the stage on `clk`; `clk_div4` feeds only the `out_clk` pad (not judged) | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget |
 | Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | 46 of 46 items | every item passes (46 items) |
-| Core utilization | 53% | 52.8% | 52.8% | 52.6% |
+| Core utilization | 53% | 52.8% | 52.8% | 52.5% |
 | Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | same outline | same outline |
 | Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,276 um2 | same outline | same outline |
-| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | 1,828 to 1,830 flops (0.11%), 44 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes |
-| Hold buffers | under 8% of cell area | 2.34% (2,382 cells) | 2.34% (2,385 cells) | 3.81% (3,774 cells) |
-| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | 77.18 mW | 77.40 mW | **45.65 mW** |
-| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.2 mW over the peak window, fed at the six pads of each rail | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.4 mW | 0.36% (4.34 mV) at 45.6 mW |
+| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | 1,828 to 1,830 flops (0.11%), 44 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain |
+| Hold buffers | under 8% of cell area | 2.34% (2,382 cells) | 2.34% (2,385 cells) | 3.30% (3,259 cells) |
+| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | 77.18 mW | 77.40 mW | **45.27 mW** |
+| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.2 mW over the peak window, fed at the six pads of each rail | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.4 mW | 0.36% (4.27 mV) at 45.3 mW |
 | TM2.bR spacing | 5 um beside wide lines | 0 violations | 0 violations | 0 violations |
 | Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | same result on the ECO netlist | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone |
 | No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | 0 of 16 unknown | 0 of 16 unknown |
@@ -76,12 +83,10 @@ subtrees outside its window, so release 2.0 is not signed off yet.
 | Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the resynthesized patched RTL and the ECO's netlist | 24 of 24 |
 | Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | 80,840 logic cells | 78,096 logic cells |
 
-The release 2.0 column is the candidate build `b19` at 09ead97
-(runs/clock_2_0.rst): the sign-off command with `--record` and the
-project's checks on the same build, before the release run. The sign-off
-command ended SIGNOFF FAIL only on three pending rows (clocks, electrical,
-record) under which nothing failed any more; they are removed. Its one miss,
-the core clock skew, is listed in `signoff/pending`. Release 1.0's figures come from the sign-off command and the project's
+The release 2.0 column is run `r20` at 97abc76 (runs/release_2_0.rst):
+the sign-off command with `--release` and the project's checks in the same
+`make signoff`. Every figure but the record's setup slack is within the
+record of the candidate `b19`. Release 1.0's figures come from the sign-off command and the project's
 checks in run `r10` at 59822ac (runs/release_1_0.rst), and run `r12`
 repeated every one of them;
 the scan, BIST, reset and TM2 rows from `scripts/scan_sim.py`,
@@ -126,13 +131,14 @@ measures the largest distance from a logic cell to a group. CI passed at
 6 s, and at b8b509a, with the pending list of the release 2.0 candidate, in
 16 min 59 s. It passed at 909a3b8, with the new tree-step balancing, in
 15 min 19 s, and at 05c26d0 in 19 min 53 s while a build shared the
-machine. The commits after 05c26d0 change the run records, the pending
-list, the record file and the README.
+machine. It passed at 97abc76, the commit of run `r20`, in 24 min 32 s while
+that run's build shared the machine (over the 20-minute aim; alone it takes
+about 15 minutes).
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
-final GDS with density fill (about 2 hours on 8 threads in runs `r10` and
-`r12`), then runs the sign-off command (about 45 minutes) and the project's
-own checks: `scripts/check_final.py` (utilization, aspect ratio, chains,
+final GDS with density fill (3 h 14 min on 8 threads in run `r20`), then
+runs the sign-off command (54 min in `r20`) with the project's own checks
+beside it: `scripts/check_final.py` (utilization, aspect ratio, chains,
 hold-buffer area, clock insertion and skew of each tree at three corners,
 macro clock advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
 `scripts/mbist_sim.py`, `scripts/reset_xsim.py` and
@@ -155,21 +161,18 @@ be a link to a cache folder; it is never committed.
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off. Release 2.0 is built but not signed
-off. The sign-off figures of its candidate build `b19` are recorded in
-`runs/signoff.csv`. `signoff/pending` lists what that build still misses,
-the core clock skew (runs/clock_2_0.rst). After the skew closes and the
-figures are recorded again, the release run from a clean clone at one
-commit comes next. Open from release 2.0:
+Releases 1.0 and 1.1 are signed off. Release 2.0's run `r20` passed every
+check but the sign-off command's record, since its setup slack improved
+beyond the tolerance of the candidate's record; `runs/signoff.csv` now
+holds `r20`'s figures, and `signoff/pending` is empty. Release 2.0 needs
+one more `make signoff SIGNOFF_ARGS=--release` from a clean clone at a
+commit that holds that record, then `make handoff`. Open from release 2.0:
 
-- The core clock skew is 0.854 / 0.559 / 0.378 ns against 0.70 / 0.49 /
-  0.35 ns. The tree step now balances the 50 gated branches, but the routed
-  balancing (`flow/clock_balance.tcl`) falls short in two ways:
-  - It models a tap's delay, and its first pass overshot a `u_cg_mmse`
-    subtree by 0.4 ns.
-  - It leaves a subtree that finds no tap within 0.1 ns; five were left.
-  The other branches lie within 0.577 ns. A chain where no tap fits, a
-  measured tap delay and a third pass are the next change.
+- The core clock skew meets its budget at every corner only after three
+  routed balancing passes on extracted wires; the tree step's own balancing
+  on placement estimates leaves 1.1 ns of spread at the slow corner on the
+  routed wires. Two `u_cg_mmse` subtrees are the latest registers, with no
+  earlier tap in their domain (runs/clock_2_0.rst, trial t1).
 - The tree step's chains of `sg13g2_buf_2` scale slightly differently from
   the tree across corners: 0.48 against about 0.42 from slow to fast in the
   kit's tables. This is not separated in the routed figures.
@@ -188,18 +191,15 @@ commit comes next. Open from release 2.0:
 - One mutant of the sign-off draw (a BIST read enable of a 256-word macro
   held high) is killed only by the memory unit test, since the locked bench
   cannot see a read that nothing loads.
+- The routed repair ends its 2.0 ns slew search by setting the design's
+  slew limit to 100 ns, which lets the kit's limits apply again; removing
+  the limit would say so directly.
 
 Open from release 1.x:
 
-- The core clock tree meets its skew budget only after the routed clock
-  balancing (`flow/clock_balance.tcl`), a routed patch for the tree step,
-  which still leaves 1.1 ns of spread at the slow corner. The balancing
-  re-hangs whole subtrees on the routed database, chooses tap nets with a
-  delay estimate read from one run (0.115 ns plus 0.135 ns per mm), and its
-  second pass corrects what the first misses (runs/back_end_7.rst). Balancing
-  at global route would let the tree step meet the budget itself.
-- 44 lockup latches in release 1.1, most of them in chain 0. Grouping each
-  chain's ADC-tree flops at its head would need about one per chain.
+- 40 lockup latches in release 2.0 (44 in release 1.1), 28 of them in
+  chain 0. Grouping each chain's ADC-tree flops at its head would need
+  about one per chain.
 - The output bus registers are on the core clock with a multicycle to
   `out_clk`, backed by a bench assertion; a second divider flop one core
   cycle after `clk_div4` would give the same pin timing with no exception
