@@ -13,10 +13,10 @@ revision ties for metal-only revisions. Its release run ``r20`` at commit
 97abc76 passed every check but the sign-off command's record, whose setup
 slack it exceeded, and its views were written from that build. The release
 is signed off once a release run at a commit that holds ``r20``'s record
-passes.
-Figures marked with run ``b9`` describe the outline, the pads and the board
-loads, which no release has changed since. Every figure here must be read
-again from the release build's own files.
+passes. Figures marked with run ``b9`` describe the outline, the pads, the
+board loads and the extraction option of the hand-off script, which no
+release has changed since. Every figure here must be read again from the
+release build's own files.
 
 Hand-off views
 --------------
@@ -95,16 +95,16 @@ input or tool, a tool error, or a view that is empty. It also fails when:
   reading the written file back with the slow SPEF, or the file read back
   does not write the same constraints again.
 
-The tool logs stay in ``logs/`` of the hand-off folder. On run ``b9`` the
-script built the 22 views in about 4 minutes with the sign-off parasitics
-and in about 5.5 minutes with ``--extract``. The GDS was 238 MB, the netlist
-13 MB and each SPEF 112 MB.
+The tool logs stay in ``logs/`` of the hand-off folder. On run ``r20`` the
+script built the 22 views in about 7 minutes with the sign-off parasitics,
+beside another sign-off run (run ``b9``: about 5.5 minutes with
+``--extract``). The GDS was 237 MB, the netlist 13 MB and each SPEF 112 MB.
 
 The timing models cover the ``func`` mode only, and the test modes are timed
-with their constraint files on the netlist and SPEF. In run ``b9`` the
-models give ``out_data``, ``out_valid``, ``out_start`` and ``scan_en`` no
-timing arc, and ``MANIFEST.txt`` lists the ports without an arc for each
-build. Those ports must be timed with the constraint files. The kit's
+with their constraint files on the netlist and SPEF. In run ``r20`` the
+models give ``scan_en`` no timing arc (in release 1.0 the output bus had
+none either, while it was on ``clk_div4``), and ``MANIFEST.txt`` lists the
+ports without an arc for each build. Those ports must be timed with the constraint files. The kit's
 OpenRCX rules hold one RC corner, so the parasitics from ``--extract`` are
 equal at the three corners, while the sign-off files are not. On run ``b9``
 the extraction matched the sign-off's typical-corner file line for line

@@ -85,8 +85,8 @@ them passes.
 
 The release 2.0 column is run `r20` at 97abc76 (runs/release_2_0.rst):
 the sign-off command with `--release` and the project's checks in the same
-`make signoff`. Every figure but the record's setup slack is within the
-record of the candidate `b19`. Release 1.0's figures come from the sign-off command and the project's
+`make signoff`. Of the figures in the record, only setup slack moved
+beyond the tolerance of the candidate `b19`'s record. Release 1.0's figures come from the sign-off command and the project's
 checks in run `r10` at 59822ac (runs/release_1_0.rst), and run `r12`
 repeated every one of them;
 the scan, BIST, reset and TM2 rows from `scripts/scan_sim.py`,
