@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_FILES="$(abspath $(RTL_FILES))" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan globalplace place cts route final signoff handoff ci clean
+.PHONY: all synth floorplan globalplace place cts route final signoff handoff prove ci clean
 
 all: place
 
@@ -134,12 +134,24 @@ HANDOFF_OUT ?= $(BUILD)/handoff
 handoff: final
 	scripts/handoff.sh --build $(BUILD) --gds $(FILLED) --parasitics $(SIGNOFF_OUT)/parasitics --out $(HANDOFF_OUT)
 
-# every landing: bench, coverage and mutants, the power-change checks on the RTL, the flow through global
-# placement with its gate, early sign-off, floorplan targets
+# sample unit against release 1.1: the proof, then a broken copy on which it must fail with a trace
+FORMAL = build/formal
+
+prove:
+	rm -rf $(FORMAL) && mkdir -p $(FORMAL)
+	formal/generate.sh broken $(FORMAL)/samp_top_broken.sv
+	sby -f -d $(FORMAL)/release formal/samp_equivalence.sby release
+	sby -f -d $(FORMAL)/broken formal/samp_equivalence.sby broken
+	grep -q '^FAIL' $(FORMAL)/broken/status
+	test -s $(FORMAL)/broken/engine_0/trace.vcd
+
+# every landing: bench, coverage and mutants, the power-change checks on the RTL, the sample unit's
+# proof, the flow through global placement with its gate, early sign-off, floorplan targets
 ci:
 	rm -rf build/ci
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	python3 scripts/power_checks.py --rtl --work build/power/rtl
+	$(MAKE) --no-print-directory prove
 	$(MAKE) globalplace BUILD=build/ci
 	signoff run $(SIGNOFF_CONFIG) --early build/ci/results/3_3_place_gp.odb --out build/signoff_early
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/ci/results/3_3_place_gp.odb
