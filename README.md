@@ -105,6 +105,7 @@ the `make signoff` of run `r12` at e6b1707 (runs/release_1_1.rst).
 | `model/` | bit-exact reference model in Python, and the generator of the bench's vectors |
 | `tests/cases/` | vectors written by the model and the unit tests, and bad inputs of the project's checks |
 | `tests/unit/` | unit tests of the RTL units against their own fixed-point goldens |
+| `formal/` | equivalence proof of the sample unit against release 1.1 |
 | `tests/netlist/` | benches and cell models of the gate-level scan, BIST and reset simulations |
 | `doc/` | specification (`doc/spec/`), interface, design review, floorplan, power, integration |
 | `constraints/` | SDC by mode: func, shift, capture, mbist, jtag, and the flow's own |
@@ -123,7 +124,9 @@ It runs `make ci`: the sign-off bench, coverage and mutants (`signoff run
 signoff/teq_chip.toml --only lock,design,bench,coverage,mutants`),
 synthesis and the flow through global placement with its gate
 (unconstrained endpoints, unmatched SDC names, illegal macros, unconnected
-supplies), `signoff run --early` on the placed database, and the floorplan
+supplies), `signoff run --early` on the placed database, `make prove`
+(about a minute: a SymbiYosys proof that the gated sample unit is
+cycle-equivalent to release 1.1's, and its failure on a broken copy), and the floorplan
 check `scripts/check_floorplan.py`, which also counts the spare groups and
 measures the largest distance from a logic cell to a group. CI passed at
 0f03148, the first commit of the project of record, in 14 min 15 s, and at
@@ -133,7 +136,8 @@ measures the largest distance from a logic cell to a group. CI passed at
 15 min 19 s, and at 05c26d0 in 19 min 53 s while a build shared the
 machine. It passed at 97abc76, the commit of run `r20`, in 24 min 32 s while
 that run's build shared the machine (over the 20-minute aim; alone it takes
-about 15 minutes).
+about 15 minutes), and at ce6cd2b in 19 min 27 s beside the next release
+run's build.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
 final GDS with density fill (3 h 14 min on 8 threads in run `r20`), then
@@ -154,7 +158,7 @@ commit.
 
 Tools: the `signoff` command installed on the machine is the project's
 sign-off and is required. OpenROAD with ORFS (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
+`read_slang`, SymbiYosys with ABC and z3, Verilator, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`), OpenSTA (`sta`, with OpenROAD), Python 3 with NumPy and
 the IHP SG13G2 kit in `$PDK_ROOT` are required as installed. `build/` may
 be a link to a cache folder; it is never committed.
@@ -180,10 +184,10 @@ commit that holds that record, then `make handoff`. Open from release 2.0:
   strips between the macros and the core edge needed groups of their own
   (1.4% of the cell area against about 1%). The four IDCODE version ties
   share the tie-high of one group.
-- The sample write requests are gated on a request in this or the next
-  cycle rather than on their old load enable. They hold `SRAM_IDLE`
-  whenever `men` is low, which a probe showed over four bench runs; it is
-  not proved.
+- The sample unit's gated registers are proved cycle-equivalent at every
+  output to release 1.1's unit by `make prove` (tb/README.rst), in the
+  functional mode and on the RTL alone. The proof cannot see the reset term
+  of the request gates' enables, which serves simulation only.
 - The power-change checks see macro pins and gate pins only, with some
   loose windows (tb/README.rst), and run at one random start on netlists.
 - Capture-mode responses of the sample request registers differ from
