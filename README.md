@@ -137,7 +137,8 @@ measures the largest distance from a logic cell to a group. CI passed at
 machine. It passed at 97abc76, the commit of run `r20`, in 24 min 32 s while
 that run's build shared the machine (over the 20-minute aim; alone it takes
 about 15 minutes), and at ce6cd2b in 19 min 27 s beside the next release
-run's build.
+run's build. With `make prove` it passed at 48e7036 in 24 min 6 s, also
+beside that build.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
 final GDS with density fill (3 h 14 min on 8 threads in run `r20`), then
