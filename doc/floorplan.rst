@@ -592,7 +592,8 @@ extraction gives a ``clk`` skew of 0.410 / 0.343 / 0.298 ns at the slow,
 typical and fast corners, within every budget.
 
 Release 2.0's gated branches end in chains of ``sg13g2_buf_2`` from the tree
-step. In its release run ``r20`` the first pass found the core registers at
+step. In run ``r20``, whose passes the release run ``r21`` repeated line
+for line, the first pass found the core registers at
 2.446 to 3.574 ns and changed 13 chains and 13 taps, the second 1 chain and
 3 taps, and the third 4 chains and 1 tap. The sign-off extraction then gives
 a ``clk`` skew of 0.626 / 0.409 / 0.287 ns at the slow, typical and fast

@@ -9,11 +9,10 @@ is meant to be changed at integration.
 
 The project builds release 2.0: release 1.1's function, with the output
 stage on the core clock, at lower power, with spare cells and IDCODE
-revision ties for metal-only revisions. Its release run ``r20`` at commit
-97abc76 passed every check but the sign-off command's record, whose setup
-slack it exceeded, and its views were written from that build. The release
-is signed off once a release run at a commit that holds ``r20``'s record
-passes. Figures marked with run ``b9`` describe the outline, the pads, the
+revision ties for metal-only revisions. Release 2.0 is commit ce6cd2b,
+signed off by its release run ``r21``, and the views were written from that
+run's build. Run ``r20`` at 97abc76 built the same final netlist and DEF,
+and figures marked with it hold for ``r21``. Figures marked with run ``b9`` describe the outline, the pads, the
 board loads and the extraction option of the hand-off script, which no
 release has changed since. Every figure here must be read again from the
 release build's own files.
@@ -95,13 +94,13 @@ input or tool, a tool error, or a view that is empty. It also fails when:
   reading the written file back with the slow SPEF, or the file read back
   does not write the same constraints again.
 
-The tool logs stay in ``logs/`` of the hand-off folder. On run ``r20`` the
-script built the 22 views in about 7 minutes with the sign-off parasitics,
-beside another sign-off run (run ``b9``: about 5.5 minutes with
-``--extract``). The GDS was 237 MB, the netlist 13 MB and each SPEF 112 MB.
+The tool logs stay in ``logs/`` of the hand-off folder. On run ``r21`` the
+script built the 22 views in 4 min 37 s with the sign-off parasitics
+(run ``r20``: about 7 minutes beside another sign-off run; run ``b9``:
+about 5.5 minutes with ``--extract``). The GDS was 237 MB, the netlist 13 MB and each SPEF 112 MB.
 
 The timing models cover the ``func`` mode only, and the test modes are timed
-with their constraint files on the netlist and SPEF. In run ``r20`` the
+with their constraint files on the netlist and SPEF. In runs ``r20`` and ``r21`` the
 models give ``scan_en`` no timing arc (in release 1.0 the output bus had
 none either, while it was on ``clk_div4``), and ``MANIFEST.txt`` lists the
 ports without an arc for each build. Those ports must be timed with the constraint files. The kit's
@@ -489,9 +488,8 @@ changes with it.
 Open items
 ----------
 
-Releases 1.0 and 1.1 are signed off. Release 2.0's run ``r20`` passed every
-project check and every check of the sign-off command but the record. The
-items below concern integration and are open as of release 2.0:
+Releases 1.0, 1.1 and 2.0 are signed off. The items below concern
+integration and are open as of release 2.0:
 
 * The IDCODE manufacturer field is 0 and needs a JEDEC code and a new
   netlist (interface specification, TAP).

@@ -408,6 +408,18 @@ flow's own timing with placement parasitics unless the record says otherwise.
        0.223 ns better than recorded); core clock skew 0.626 ns (slow)
      - 1,631,675; power 45.27 mW
      - release_2_0.rst
+   * - r21
+     - ce6cd2b from a clean clone
+     - release 2.0 run: ``make signoff SIGNOFF_ARGS=--release``, the
+       project's checks and ``make handoff``; SIGNOFF PASS
+     - +0.469 (sign-off, every mode)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 0 (global route)
+     - drc and lvs pass; every check passes; final netlist and DEF equal
+       to ``r20``'s
+     - 1,631,675; power 45.27 mW
+     - release_2_0.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command of release
 2.0's run ``r20`` (commit 97abc76). The file was written on that run's build
@@ -415,7 +427,8 @@ with ``signoff run --only slack,power,placement,routing,exceptions,constrained
 --record``, after the release run had found its setup slack 0.223 ns better
 than the candidate ``b19``'s record. It renewed 13 figures. The bench and
 synthesis figures, which it did not renew, are the same in ``b19`` and
-``r20`` (release_2_0.rst).
+``r20`` (release_2_0.rst). The release run ``r21`` at ce6cd2b passed the
+record with every figure equal.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from release

@@ -11,7 +11,8 @@ clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
 <img src="runs/routed_2_0.png" width="420" alt="routed chip">
 
-The routed chip of release 2.0 (run `r20`, runs/release_2_0.rst): pads in
+The routed chip of release 2.0 (drawn from run `r20`, whose final netlist
+and DEF the release run `r21` repeats exactly, runs/release_2_0.rst): pads in
 green (signal), red (core supply) and yellow (I/O supply), sample macros in
 two columns at the bottom, FFT, spectrum and channel-estimate macros in two
 columns at the top, the LLR macro on the east side, and the logic in the
@@ -46,16 +47,18 @@ keeps the gated branches inside the skew budget: the tree step balances the
 lengthens, shortens or adds chains on measured delays in three passes
 (doc/floorplan.rst, runs/clock_2_0.rst).
 
-The release run `r20` built commit 97abc76 from a clean clone with `make
-signoff SIGNOFF_ARGS=--release` (runs/release_2_0.rst). Every project check
-passed, the core clock skew among them, and the sign-off command passed 29
-checks but ended **SIGNOFF FAIL** on one: `record`. Setup slack improved
-from the recorded +0.246 ns (candidate `b19`) to +0.469 ns, outside the
-record's 0.174 ns tolerance. `runs/signoff.csv` now holds `r20`'s figures,
-so release 2.0 is not signed off until a release run at a commit that holds
-them passes.
+**Release 2.0 is commit ce6cd2b.** Run `r21` built it from a clean clone
+with an empty build folder on 8 threads with `make signoff
+SIGNOFF_ARGS=--release` and gave **SIGNOFF PASS teq_chip: 30 passed**
+(frozen, rebuilt, levels and faults not applicable), with every project
+check passing; `make handoff` then wrote the 22 views, whose `MANIFEST.txt`
+names ce6cd2b (runs/release_2_0.rst). The run before it, `r20` at 97abc76,
+built the same final netlist and DEF byte for byte but failed the record,
+because its setup slack was 0.223 ns better than the candidate `b19`'s
+recorded figure. `runs/signoff.csv` was renewed from `r20`'s build at
+3db3c4a, and `r21` matched it.
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 run (`r20`, 97abc76), not signed off (record) |
+| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) |
 |---|---|---|---|---|
 | Iterations per data block | 5 at least | 5 | 5 | 5 |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | 46,376 on RTL and both netlists |
@@ -83,10 +86,10 @@ them passes.
 | Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the resynthesized patched RTL and the ECO's netlist | 24 of 24 |
 | Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | 80,840 logic cells | 78,096 logic cells |
 
-The release 2.0 column is run `r20` at 97abc76 (runs/release_2_0.rst):
+The release 2.0 column is run `r21` at ce6cd2b (runs/release_2_0.rst):
 the sign-off command with `--release` and the project's checks in the same
-`make signoff`. Of the figures in the record, only setup slack moved
-beyond the tolerance of the candidate `b19`'s record. Release 1.0's figures come from the sign-off command and the project's
+`make signoff`. Every figure equals run `r20`'s, and the sign-off command's
+record of `r20`'s figures passed. Release 1.0's figures come from the sign-off command and the project's
 checks in run `r10` at 59822ac (runs/release_1_0.rst), and run `r12`
 repeated every one of them;
 the scan, BIST, reset and TM2 rows from `scripts/scan_sim.py`,
@@ -141,8 +144,8 @@ run's build. With `make prove` it passed at 48e7036 in 24 min 6 s, also
 beside that build.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
-final GDS with density fill (3 h 14 min on 8 threads in run `r20`), then
-runs the sign-off command (54 min in `r20`) with the project's own checks
+final GDS with density fill (3 h 4 min on 8 threads in run `r21`), then
+runs the sign-off command (61 min in `r21`) with the project's own checks
 beside it: `scripts/check_final.py` (utilization, aspect ratio, chains,
 hold-buffer area, clock insertion and skew of each tree at three corners,
 macro clock advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
@@ -166,12 +169,8 @@ be a link to a cache folder; it is never committed.
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off. Release 2.0's run `r20` passed every
-check but the sign-off command's record, since its setup slack improved
-beyond the tolerance of the candidate's record; `runs/signoff.csv` now
-holds `r20`'s figures, and `signoff/pending` is empty. Release 2.0 needs
-one more `make signoff SIGNOFF_ARGS=--release` from a clean clone at a
-commit that holds that record, then `make handoff`. Open from release 2.0:
+Releases 1.0, 1.1 and 2.0 are signed off, and `signoff/pending` is empty.
+Open from release 2.0:
 
 - The core clock skew meets its budget at every corner only after three
   routed balancing passes on extracted wires; the tree step's own balancing
@@ -186,8 +185,9 @@ commit that holds that record, then `make handoff`. Open from release 2.0:
   (1.4% of the cell area against about 1%). The four IDCODE version ties
   share the tie-high of one group.
 - The sample unit's gated registers are proved cycle-equivalent at every
-  output to release 1.1's unit by `make prove` (tb/README.rst), in the
-  functional mode and on the RTL alone. The proof cannot see the reset term
+  output to release 1.1's unit by `make prove` (tb/README.rst, added at
+  8c0a2c8 after the release commit), in the functional mode and on the RTL
+  alone. The proof cannot see the reset term
   of the request gates' enables, which serves simulation only.
 - The power-change checks see macro pins and gate pins only, with some
   loose windows (tb/README.rst), and run at one random start on netlists.
