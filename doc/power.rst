@@ -143,7 +143,9 @@ loads in exactly the cycles in which it loaded before. Two banks differ:
   one has ``men`` set. A request register with ``men`` low holds
   ``SRAM_IDLE``, so a closed gate leaves the value that a load would have
   written, and the macro wrappers take address, data and mask only from a
-  request with ``men`` set.
+  request with ``men`` set. ``make prove`` shows that the gated unit is
+  cycle-equivalent at its outputs to release 1.1's in the functional mode
+  (tb/README.rst, Equivalence of the sample unit).
 
 A request gate in a macro wrapper is opened by ``men`` of the request
 that the wrapper takes in at that edge, before ``func_hold``, as the load
