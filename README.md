@@ -145,7 +145,8 @@ beside that build.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
 final GDS with density fill (3 h 4 min on 8 threads in run `r21`), then
-runs the sign-off command (61 min in `r21`) with the project's own checks
+runs the sign-off command (54 min in `r21`, 61 min to the end of the
+checks) with the project's own checks
 beside it: `scripts/check_final.py` (utilization, aspect ratio, chains,
 hold-buffer area, clock insertion and skew of each tree at three corners,
 macro clock advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
@@ -187,8 +188,10 @@ Open from release 2.0:
 - The sample unit's gated registers are proved cycle-equivalent at every
   output to release 1.1's unit by `make prove` (tb/README.rst, added at
   8c0a2c8 after the release commit), in the functional mode and on the RTL
-  alone. The proof cannot see the reset term
-  of the request gates' enables, which serves simulation only.
+  alone. The proof starts the flops with a reset and the clock-gate latches
+  at zero, which no output can see but which the tool does not show (with
+  free start values it does not finish in 900 s), and it cannot see the
+  reset term of the request gates' enables, which serves simulation only.
 - The power-change checks see macro pins and gate pins only, with some
   loose windows (tb/README.rst), and run at one random start on netlists.
 - Capture-mode responses of the sample request registers differ from
