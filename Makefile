@@ -145,16 +145,19 @@ prove:
 	grep -q '^FAIL' $(FORMAL)/broken/status
 	test -s $(FORMAL)/broken/engine_0/trace.vcd
 
-# every landing: bench, coverage and mutants, the power-change checks on the RTL, the sample unit's
-# proof, the flow through global placement with its gate, early sign-off, floorplan targets
+# every landing: bench, coverage and mutants, the power-change checks on the RTL and the sample unit's
+# proof beside the flow through global placement with its gate, then early sign-off and floorplan targets
 ci:
-	rm -rf build/ci
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	python3 scripts/power_checks.py --rtl --work build/power/rtl
-	$(MAKE) --no-print-directory prove
-	$(MAKE) globalplace BUILD=build/ci
-	signoff run $(SIGNOFF_CONFIG) --early build/ci/results/3_3_place_gp.odb --out build/signoff_early
-	openroad -python -exit -no_splash scripts/check_floorplan.py build/ci/results/3_3_place_gp.odb
+	rm -rf build/ci build/ci_bench.log
+	status=0; \
+	( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci && \
+	  python3 scripts/power_checks.py --rtl --work build/power/rtl && \
+	  $(MAKE) --no-print-directory prove ) > build/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) globalplace BUILD=build/ci && \
+	signoff run $(SIGNOFF_CONFIG) --early build/ci/results/3_3_place_gp.odb --out build/signoff_early && \
+	openroad -python -exit -no_splash scripts/check_floorplan.py build/ci/results/3_3_place_gp.odb || status=1; \
+	wait $$bench || status=1; cat build/ci_bench.log; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

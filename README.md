@@ -131,7 +131,9 @@ supplies), `signoff run --early` on the placed database, `make prove`
 (about a minute: a SymbiYosys proof that the gated sample unit is
 cycle-equivalent to release 1.1's, and its failure on a broken copy), and the floorplan
 check `scripts/check_floorplan.py`, which also counts the spare groups and
-measures the largest distance from a logic cell to a group. CI passed at
+measures the largest distance from a logic cell to a group. The bench,
+coverage, mutants, the power-change checks on the RTL and the proof run
+beside the flow, and the target fails when either side fails. CI passed at
 0f03148, the first commit of the project of record, in 14 min 15 s, and at
 7dc7395, with the power changes, spares and power-change checks, in 17 min
 6 s, and at b8b509a, with the pending list of the release 2.0 candidate, in
@@ -141,7 +143,11 @@ machine. It passed at 97abc76, the commit of run `r20`, in 24 min 32 s while
 that run's build shared the machine (over the 20-minute aim; alone it takes
 about 15 minutes), and at ce6cd2b in 19 min 27 s beside the next release
 run's build. With `make prove` it passed at 48e7036 in 24 min 6 s, also
-beside that build.
+beside that build, and at acb54ed in 22 min 51 s alone, with every step in
+sequence. With the bench side beside the flow it passed at 7ca98d7's tree
+with this change in 15 min 3 s, beside a copy of CI whose broken-copy
+generator had been made to fail, which ended with `make: *** [Makefile:152:
+ci] Error 1` after the flow side had passed.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
 final GDS with density fill (3 h 4 min on 8 threads in run `r21`), then
