@@ -144,8 +144,8 @@ that run's build shared the machine (over the 20-minute aim; alone it takes
 about 15 minutes), and at ce6cd2b in 19 min 27 s beside the next release
 run's build. With `make prove` it passed at 48e7036 in 24 min 6 s, also
 beside that build, and at acb54ed in 22 min 51 s alone, with every step in
-sequence. With the bench side beside the flow it passed at 7ca98d7's tree
-with this change in 15 min 3 s, beside a copy of CI whose broken-copy
+sequence. With the bench side beside the flow it passed in 15 min 3 s on
+8781756 with 778eb63's Makefile (the tree of 778eb63 but its README), beside a copy of CI whose broken-copy
 generator had been made to fail, which ended with `make: *** [Makefile:152:
 ci] Error 1` after the flow side had passed.
 
