@@ -12,9 +12,9 @@ stage on the core clock, at lower power, with spare cells and IDCODE
 revision ties for metal-only revisions. Release 2.0 is commit ce6cd2b,
 signed off by its release run ``r21``, and the views were written from that
 run's build. Run ``r20`` at 97abc76 built the same final netlist and DEF,
-and figures marked with it hold for ``r21``. Figures marked with run ``b9`` describe the outline, the pads, the
-board loads and the extraction option of the hand-off script, which no
-release has changed since. Every figure here must be read again from the
+and figures marked with it hold for ``r21``. Figures marked with run ``b9``
+describe the outline, the pads, the board loads and the extraction option
+of the hand-off script, which no release has changed since. Every figure here must be read again from the
 release build's own files.
 
 Hand-off views
@@ -97,11 +97,12 @@ input or tool, a tool error, or a view that is empty. It also fails when:
 The tool logs stay in ``logs/`` of the hand-off folder. On run ``r21`` the
 script built the 22 views in 4 min 37 s with the sign-off parasitics
 (run ``r20``: about 7 minutes beside another sign-off run; run ``b9``:
-about 5.5 minutes with ``--extract``). The GDS was 237 MB, the netlist 13 MB and each SPEF 112 MB.
+about 5.5 minutes with ``--extract``). The GDS was 237 MB, the netlist
+13 MB and each SPEF 112 MB.
 
 The timing models cover the ``func`` mode only, and the test modes are timed
-with their constraint files on the netlist and SPEF. In runs ``r20`` and ``r21`` the
-models give ``scan_en`` no timing arc (in release 1.0 the output bus had
+with their constraint files on the netlist and SPEF. In runs ``r20`` and
+``r21`` the models give ``scan_en`` no timing arc (in release 1.0 the output bus had
 none either, while it was on ``clk_div4``), and ``MANIFEST.txt`` lists the
 ports without an arc for each build. Those ports must be timed with the constraint files. The kit's
 OpenRCX rules hold one RC corner, so the parasitics from ``--extract`` are

@@ -250,8 +250,9 @@ was not made, since it moves the fetch's timing.
 The FFT's input registers (``din0_q``, ``din1_q``) were not gated, since
 they change in 96% of the cycles in which the FFT's clock runs.
 
-Release 2.0 draws 45.27 mW over the peak window in run ``r20``, and the
-same in its release run ``r21``, 41.5% below release 1.1's 77.40 mW and 20.5 mW under the goal:
+Release 2.0 draws 45.27 mW over the peak window in run ``r20`` and in its
+release run ``r21``, 41.5% below release 1.1's 77.40 mW and 20.5 mW under
+the goal:
 
 .. list-table::
    :header-rows: 1

@@ -141,13 +141,12 @@ beside the flow, and the target fails when either side fails. CI passed at
 15 min 19 s, and at 05c26d0 in 19 min 53 s while a build shared the
 machine. It passed at 97abc76, the commit of run `r20`, in 24 min 32 s while
 that run's build shared the machine (over the 20-minute aim; alone it takes
-about 15 minutes), and at ce6cd2b in 19 min 27 s beside the next release
-run's build. With `make prove` it passed at 48e7036 in 24 min 6 s, also
-beside that build, and at acb54ed in 22 min 51 s alone, with every step in
-sequence. With the bench side beside the flow it passed in 15 min 3 s on
-8781756 with 778eb63's Makefile (the tree of 778eb63 but its README), beside a copy of CI whose broken-copy
-generator had been made to fail, which ended with `make: *** [Makefile:152:
-ci] Error 1` after the flow side had passed.
+about 15 minutes), and at ce6cd2b, release 2.0, in 19 min 27 s beside the
+release build. With `make prove` added in sequence it took 22 min 51 s
+alone (acb54ed). Since the bench side runs beside the flow, it passed at
+97321f2 in about 13 min alone. A copy whose proof generator had been made
+to fail ended with `make: *** [Makefile:152: ci] Error 1` after its flow
+side had passed.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
 final GDS with density fill (3 h 4 min on 8 threads in run `r21`), then
