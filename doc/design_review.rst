@@ -14,7 +14,9 @@ review of the plan of release 2.0 (spare cells, revision ties and the power
 changes), and G1 to G9 from a review of the power changes, given with the
 specification, the interface specification and the power chapter's
 section on consumption to a reviewer who had no part in them. V1 was found
-by the checks of the power changes. "Covered by"
+by the checks of the power changes. T1 to T4 are from a review of the plan
+of release 2.1 (metal-only revision 1), given with the requirements and the
+whole plan to a reviewer who had no part in it. "Covered by"
 names the test or run that shows the fix.
 
 .. list-table::
@@ -413,3 +415,47 @@ names the test or run that shows the fix.
      - ``read_after_access`` of ``scripts/power_checks.py``; control unit
        test ``mbist``; memory unit test; memory BIST pass and fail on the
        final netlist
+   * - T1
+     - The frozen start of the revision is the base that ``make`` rebuilds,
+       so a rebuild that places differently (another tool build or thread
+       count) passes base layers, placement and clock trees against itself,
+       and the layer comparison names only metal masks, while the new masks
+       no longer fit the wafers of release 2.0.
+     - serious
+     - The rebuilt base's final netlist and DEF are held to digests
+       committed from run ``r21`` (``eco/base.sha256``), and the revision
+       build stops before any change when either differs.
+     - digest step ``rev-base`` of the release run; stopped on a copy of
+       ``r21``'s DEF with one added line
+   * - T2
+     - Incremental routing on the whole database also moves neighbouring
+       nets and clock trunks, so more nets are rerouted than planned and
+       the clock arrivals change where no hold cell can be added.
+     - serious
+     - Only the changed nets are routed, in a scratch session from the DEF
+       with every other net held as special wiring, and their wiring is
+       spliced back. The supply grid layers are frozen.
+     - ``frozen`` (base layers, clock trees, grid layers) and the
+       ``nets_rerouted`` goal of the revision's sign-off; the splice
+       script's own comparison of every other net; skew and timing in
+       every mode
+   * - T3
+     - The five counters' bit-0 flops share one nearest group, whose two
+       NAND2, two inverters and one AOI21 serve two counters in the planned
+       forms, so taking the nearest group for each counter runs out of
+       cells or drives one net from two outputs.
+     - minor
+     - The group's MUX2 (select on the clear) is a third form, so one group
+       serves three counters, and the cells are assigned over the two
+       nearest groups by the least estimated wire, which the script's plan
+       lists.
+     - log of ``eco/revision.tcl``; LVS on the filled GDS
+   * - T4
+     - A clear one cycle before the event was to read 0, but the count is 0
+       after the clear's edge and 1 after the event's, so a bench written
+       from that text fails on correct RTL and netlists.
+     - minor
+     - The counters count from the clear's own cycle on. A clear in the
+       event's cycle or one cycle before reads 1, one cycle after reads 0.
+     - the bench patch's clears at the three offsets, on the patched RTL
+       and the revision's netlist

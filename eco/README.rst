@@ -1,0 +1,116 @@
+Release 2.1: metal-only revision 1
+==================================
+
+Release 2.1 is the first metal-only revision of release 2.0 (commit
+ce6cd2b, run ``r21``). The base layers of release 2.0 stay as they were
+taped out, and only metal and via masks are made again. The revision makes
+two changes, both through the spare groups and revision ties that release
+2.0 placed.
+
+* The IDCODE reads version 1 (0x17E51001). The load of version bit 28 moves
+  from its tie-low ``u_core.u_tap.u_version.u_bit0`` to the tie-high of the
+  spare group beside it. Bits 31:29 stay on their tie-lows, and the SPI
+  ``CHIP_ID`` register stays 0x7E51.
+* The five event counters (``BLOCKS``, ``OVERRUNS``, ``SYNC_ERRORS``,
+  ``ADC_TIMEOUTS``, ``WINDOW_ERRORS``) count an event in the cycle whose
+  closing edge applies ``CONTROL.CLEAR``. In release 2.0 the clear won and
+  such an event was lost. A clear in the core cycle of an event, or one
+  cycle before it, now leaves the counter at 1, and a clear one cycle after
+  it leaves 0.
+
+The project's RTL, bench and scripts stay those of release 2.0, so that
+``make`` rebuilds release 2.0's database first. This folder holds the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The clear branch of ``spi_counter`` loads ``{15'b0, event_pulse}``,
+       and ``version_tie`` drives bit 0 from a tie-high. The interface
+       specification and the system specification describe release 2.1.
+   * - ``bench.patch``
+     - The bench expects the new IDCODE and places a clear at three offsets
+       around an event of each counter. The control unit tests follow.
+   * - ``design_json.py``
+     - Design description of the patched copy, with paths from the
+       project's root.
+   * - ``base.sha256``
+     - Digests of run ``r21``'s final netlist and DEF.
+   * - ``revision.tcl``
+     - Finds the counters' bit-0 flops, their next-state nets, the clear
+       and event nets, the nearest spare groups and the version tie, writes
+       the plan and makes the connections.
+   * - ``route_nets.py``
+     - Routes only the changed nets in a scratch session and splices their
+       wiring into the patched database.
+   * - ``fill_revision.py``
+     - Puts release 2.0's Activ and GatPoly fill back into the revision's
+       GDS after metal fill is drawn again.
+
+Change on the netlist
+---------------------
+
+The count's clock gate already opens on ``clear``, so only the next state of
+bit 0 changes. It becomes the old next state OR (``clear`` AND
+``event_pulse``), since the old next state, NOR(``count[0]``, ``clear``), is
+0 while ``clear`` is high. Each counter takes one of three forms from a
+spare group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Cells
+     - Connections
+   * - ``mux``
+     - MUX2
+     - A0 old next state, A1 event, S clear
+   * - ``aoi``
+     - AOI21, inverter
+     - A1 clear, A2 event, B1 old next state, then the inverter
+   * - ``nand``
+     - two NAND2, inverter
+     - NAND(clear, event) and the inverted old next state into the second
+       NAND2
+
+One group serves three counters with these forms, so the script assigns the
+five counters over the two groups nearest to their bit-0 flops, choosing the
+assignment with the least estimated wire. The clear is taken from the buffer
+of the clear strobe that already drives each counter's NOR2, and the event
+from the flop of the event pulse, which the script checks reaches the
+counter's clock gate.
+
+Build
+-----
+
+``make rev-final`` runs these steps in ``build/teq_chip_rev1``.
+
+#. ``rev-base`` checks the rebuilt base's ``6_final.v`` and ``6_final.def``
+   against ``base.sha256`` and stops when either differs.
+#. ``revision.tcl`` connects the spare cells on a copy of the final
+   database, writes its plan into ``logs/6_revision_connect.log`` and the
+   changed nets into ``results/revision_nets.txt``.
+#. ``route_nets.py`` routes those nets alone and writes ``5_route.odb``.
+#. The flow's finish and GDS steps run on it.
+#. ``flow/fill_density.py`` draws fill on the revision's GDS,
+   ``fill_revision.py`` puts back release 2.0's base-layer fill, and
+   ``scripts/gds_layers.py`` compares the result with release 2.0's filled
+   GDS layer by layer. It fails if a layer other than Metal1 to Metal5 and
+   Via1 to Via4 differs.
+
+No cell is added, removed, moved or resized, and none of the flow's repair
+steps runs. A timing or electrical miss on the revision would be mended with
+metal alone, by another spare cell or a different route.
+
+Sign-off
+--------
+
+``signoff/teq_chip_rev1.toml`` reads the patched copy's bench, constraints
+and crossings, and compares the revision with release 2.0's final database
+under ``[frozen]``. Its goals hold the cells added, removed, moved and
+resized at 0, the nets rerouted at the plan's count and the power at
+65.8 mW. Equivalence runs against the patched RTL synthesized on its own
+(``rev-synth``). ``make signoff`` signs off release 2.0 and release 2.1 side
+by side, and ``make handoff`` writes both releases' views.
