@@ -112,7 +112,7 @@ CHECKS ?= build/checks
 REV_CHECKS ?= build/checks_rev1
 
 # one release: $(1) project folder, $(2) configuration, $(3) build folder, $(4) sign-off output, $(5) checks
-# folder, $(6) filled GDS, $(7) synthesized netlist
+# folder, $(6) filled GDS, $(7) synthesized netlist, $(8) more definitions for the configuration
 define release_signoff
 rm -rf $(5) && mkdir -p $(5); \
 status=0; \
@@ -124,7 +124,7 @@ status=0; \
   > $(5)/power_synth.log 2>&1 & power_synth=$$!; \
 (cd $(1) && python3 scripts/power_checks.py --netlist $(abspath $(3))/results/6_final.v --work $(abspath $(5))/power_final --jobs 2) \
   > $(5)/power_final.log 2>&1 & power_final=$$!; \
-signoff run $(2) -D build=$(3) -j $(SIGNOFF_CORES) --out $(4) $(SIGNOFF_ARGS) || status=1; \
+signoff run $(2) -D build=$(3) $(8) -j $(SIGNOFF_CORES) --out $(4) $(SIGNOFF_ARGS) || status=1; \
 (cd $(1) && openroad -python -exit -no_splash scripts/check_final.py $(abspath $(3)) --parasitics $(abspath $(4))/parasitics) || status=1; \
 wait $$tm2 || status=1; cat $(5)/tm2.log; \
 wait $$scan || status=1; cat $(5)/scan.log; \
@@ -140,13 +140,15 @@ signoff: final
 	status=0; \
 	( $(call release_signoff,.,$(SIGNOFF_CONFIG),$(BUILD),$(SIGNOFF_OUT),$(CHECKS),$(FILLED),$(RESULTS)/1_2_yosys.v) ) \
 	  > build/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory rev-final rev-synth && \
-	( $(call release_signoff,$(REV_PROJECT),signoff/teq_chip_rev1.toml,$(REV_BUILD),$(SIGNOFF_REV_OUT),$(REV_CHECKS),$(REV_FILLED),$(REV_SYNTH)) ) \
-	  > build/signoff_rev1.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-rev > build/signoff_rev1.log 2>&1 || status=1; \
 	wait $$base || status=1; \
 	echo "== release 2.0 (teq_chip)"; cat build/signoff_base.log; \
 	echo "== release 2.1 (teq_chip_rev1)"; cat build/signoff_rev1.log 2>/dev/null; \
 	exit $$status
+
+# release 2.1 alone, on a built release 2.0
+signoff-rev: rev-final rev-synth
+	$(call release_signoff,$(REV_PROJECT),signoff/teq_chip_rev1.toml,$(REV_BUILD),$(SIGNOFF_REV_OUT),$(REV_CHECKS),$(REV_FILLED),$(REV_SYNTH),-D base=$(BUILD))
 
 # Release 2.1 is a metal-only revision of release 2.0, whose final database make builds first from the
 # project's own RTL and scripts. The RTL and bench changes are patches in eco/, applied to a copy of the
@@ -167,7 +169,7 @@ REV_ORFS = $(MAKE) --no-print-directory -C $(REV_PROJECT) -f $(FLOW_HOME)/Makefi
 	OBJECTS_DIR=$(abspath $(REV_BUILD))/objects \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: rev-project rev-synth rev-base rev-route rev-final handoff-rev
+.PHONY: signoff-rev rev-project rev-synth rev-base rev-route rev-final
 
 # the patched copy, and its design description with paths from the project's root
 rev-project: $(REV_BUILD)/design.json
@@ -202,7 +204,7 @@ $(REV_BUILD)/logs/base.checked: $(BUILD)/logs/6_final.done eco/base.sha256
 # and spliced back.
 rev-route: $(REV_BUILD)/logs/6_revision.done
 
-$(REV_BUILD)/logs/6_revision.done: $(REV_BUILD)/logs/base.checked $(REV_BUILD)/design.json eco/revision.tcl eco/route_nets.py
+$(REV_BUILD)/logs/6_revision.done: $(REV_BUILD)/logs/base.checked eco/revision.tcl eco/route_nets.py
 	rm -rf $(REV_RESULTS) && mkdir -p $(REV_RESULTS) $(REV_BUILD)/reports $(REV_BUILD)/objects
 	cp -r $(RESULTS)/scan $(REV_RESULTS)/scan
 	cp $(RESULTS)/6_final.sdc $(REV_RESULTS)/5_route.sdc
@@ -219,7 +221,7 @@ $(REV_BUILD)/logs/6_revision.done: $(REV_BUILD)/logs/base.checked $(REV_BUILD)/d
 	  --lef $$lefs --layers flow/layers.tcl --base $(RESULTS)/6_final.odb \
 	  --removed $(REV_RESULTS)/revision_removed.txt --routed $(REV_RESULTS)/revision_routed.txt --log $(REV_BUILD)/logs/6_revision_route.log || \
 	  { tail -40 $(REV_BUILD)/logs/6_revision_route.log; exit 1; }
-	grep -A40 '^net ' $(REV_BUILD)/logs/6_revision_route.log | grep -v '^\[' || true
+	grep '^route_nets:' $(REV_BUILD)/logs/6_revision_route.log
 	touch $@
 
 # the flow's final report, netlist and GDS with the seal ring; then the fill of release 2.0's base layers
@@ -228,7 +230,8 @@ $(REV_BUILD)/logs/6_revision.done: $(REV_BUILD)/logs/base.checked $(REV_BUILD)/d
 MASK_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
 rev-final: $(REV_FILLED)
 
-$(REV_BUILD)/logs/6_final.done: $(REV_BUILD)/logs/6_revision.done $(SEAL)
+# The flow's steps run from the patched copy, whose bench and documents do not change the layout.
+$(REV_BUILD)/logs/6_final.done: $(REV_BUILD)/logs/6_revision.done $(SEAL) | $(REV_BUILD)/design.json
 	$(REV_ORFS) do-finish
 	$(REV_ORFS) do-gds SEAL_GDS=$(abspath $(SEAL))
 	touch $@

@@ -481,10 +481,53 @@ Metal-only revisions
 Release 2.0 is the base for revisions that change metal and vias alone. It
 carries 126 spare groups of 13 cells over the standard-cell area and four
 revision ties that give the IDCODE version bits (Floorplan and clocking,
-sections Spare cells and Revision ties). The version reads 0. A revision
-that sets version 1 moves one load connection per bit from the tie-low to
-the tie-high of the spare group beside it, and the bench's expected IDCODE
-changes with it.
+sections Spare cells and Revision ties). A revision that sets a version bit
+moves its load connection from the tie-low to the tie-high of the spare
+group beside it, and the bench's expected IDCODE changes with it.
+
+Release 2.1 is the first such revision (``eco/README.rst``). It reads
+IDCODE version 1, and its five event counters count an event in the
+clearing cycle. Its views are written by the same ``make handoff`` into
+``build/teq_chip_rev1/handoff``, next to release 2.0's. Its layout is
+release 2.0's final database with 11 spare cells connected, one revision
+tie moved and 31 nets routed again, so every cell, the clock trees, the pins
+and the supply grid are release 2.0's.
+
+``scripts/gds_layers.py`` compares the two filled GDS files layer by layer,
+and the hand-off keeps its table as ``mask_layers.txt``. In run ``v1`` only
+these masks differ, so only they are made again for release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - What differs
+   * - Metal1
+     - 8/0
+     - wires at the spare cells' and flops' pins
+   * - Via1
+     - 19/0
+     - vias of the new wires
+   * - Metal2
+     - 10/0, fill 10/22
+     - new wires, metal fill drawn again around them
+   * - Via2
+     - 29/0
+     - vias of the new wires
+   * - Metal3
+     - 30/0, fill 30/22
+     - new wires, metal fill drawn again around them
+   * - Via3
+     - 49/0
+     - vias of the new wires
+   * - Metal4
+     - 50/0, fill 50/22
+     - new wires, metal fill drawn again around them
+
+Activ, GatPoly, Cont, the wells and implants, Via4, Metal5, TopVia1,
+TopMetal1, TopVia2, TopMetal2 and the passivation are equal to release
+2.0's, the base-layer fill included.
 
 Open items
 ----------

@@ -20,6 +20,10 @@ two changes, both through the spare groups and revision ties that release
 
 The project's RTL, bench and scripts stay those of release 2.0, so that
 ``make`` rebuilds release 2.0's database first. This folder holds the change.
+The bench patch's clears are timed by event cycles recorded from release
+2.0's RTL by its ``tb/record_clears.py``. The bench opens them from the
+project's root, so ``tests/cases/counter_clear/edges.txt`` is kept there, as
+the recorded latencies are.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +36,9 @@ The project's RTL, bench and scripts stay those of release 2.0, so that
        specification and the system specification describe release 2.1.
    * - ``bench.patch``
      - The bench expects the new IDCODE and places a clear at three offsets
-       around an event of each counter. The control unit tests follow.
+       around an event of each counter. The control unit tests follow, with
+       a unit test of ``spi_counter`` for a clear and an event in the same
+       cycle on a wrapping and a saturated counter.
    * - ``design_json.py``
      - Design description of the patched copy, with paths from the
        project's root.
@@ -77,10 +83,16 @@ spare group.
 
 One group serves three counters with these forms, so the script assigns the
 five counters over the two groups nearest to their bit-0 flops, choosing the
-assignment with the least estimated wire. The clear is taken from the buffer
-of the clear strobe that already drives each counter's NOR2, and the event
-from the flop of the event pulse, which the script checks reaches the
-counter's clock gate.
+assignment with the least estimated wire. The event is taken from the flop of
+the event pulse, which the script checks reaches the counter's clock gate.
+The clear strobe reaches the counters through a tree of 13 buffered copies,
+some of them at the fanout limit of 8, so each spare cell takes the nearest
+copy with room for one more load. No changed net may end above that limit.
+
+The load of version bit 28 moves to the tie-high net of the group beside the
+version ties. The tie-low ``u_bit0`` then ties the nearest spare input of
+that group that was on the group's own tie-low, so that no cell is left
+without a connection.
 
 Build
 -----
@@ -92,7 +104,15 @@ Build
 #. ``revision.tcl`` connects the spare cells on a copy of the final
    database, writes its plan into ``logs/6_revision_connect.log`` and the
    changed nets into ``results/revision_nets.txt``.
-#. ``route_nets.py`` routes those nets alone and writes ``5_route.odb``.
+#. ``route_nets.py`` writes the patched database's DEF, reads it in a
+   scratch session, holds every other net as special wiring, routes the
+   listed nets with Metal2 to Metal5 and copies their wiring into the
+   patched database as ``5_route.odb``. When the router ends with a
+   violation against a held net, that net is freed and the run starts again
+   with it on the list. The script fails on a violation, an antenna miss, an
+   open pin, a route on TopMetal1 or TopMetal2, or any other net, cell or
+   supply shape that differs from the patched database or from release
+   2.0's.
 #. The flow's finish and GDS steps run on it.
 #. ``flow/fill_density.py`` draws fill on the revision's GDS,
    ``fill_revision.py`` puts back release 2.0's base-layer fill, and
@@ -110,7 +130,7 @@ Sign-off
 ``signoff/teq_chip_rev1.toml`` reads the patched copy's bench, constraints
 and crossings, and compares the revision with release 2.0's final database
 under ``[frozen]``. Its goals hold the cells added, removed, moved and
-resized at 0, the nets rerouted at the plan's count and the power at
-65.8 mW. Equivalence runs against the patched RTL synthesized on its own
+resized at 0, the nets rerouted at the count of the plan and of the held
+nets that the routing script freed (31), and the power at 65.8 mW. Equivalence runs against the patched RTL synthesized on its own
 (``rev-synth``). ``make signoff`` signs off release 2.0 and release 2.1 side
 by side, and ``make handoff`` writes both releases' views.

@@ -135,7 +135,7 @@ foreach {counter source} $counters {
 if {[llength [lsort -unique $clear_roots]] != 1} {
   fail "the counters' clear inputs come from different nets: [lsort -unique $clear_roots]"
 }
-puts "revision: clear strobe [lindex $clear_roots 0], taken at each counter's own buffer"
+puts "revision: clear strobe [lindex $clear_roots 0], buffered to each counter"
 
 # spare groups by their tie-high, and the two nearest to the bit-0 flops
 set groups {}
@@ -257,11 +257,61 @@ foreach order [permutations $indices 5] {
   }
 }
 
+# The clear strobe reaches the counters through a tree of buffers, some of them already at the fanout
+# limit of the constraints, so each counter's spare cell takes the nearest copy of the strobe with room for
+# one more load.
+set max_fanout 8
+proc loads {net} {
+  llength [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+}
+set clear_copies [list [$block findNet [lindex $clear_roots 0]]]
+for {set index 0} {$index < [llength $clear_copies]} {incr index} {
+  foreach iterm [[lindex $clear_copies $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend clear_copies [[output_of $inst] getNet]
+    }
+  }
+}
+set added {}
+foreach copy $clear_copies {
+  dict set added [$copy getName] 0
+}
+puts "revision: [llength $clear_copies] copies of the clear strobe: [join [lmap copy $clear_copies {
+  format %s/%d [$copy getName] [loads $copy]
+}]]"
+foreach counter $names index $best {
+  lassign [lindex $slots $index] group form
+  set pin [dict get {mux mux2_0/S aoi a21oi_0/A1 nand nand2_0/A} $form]
+  lassign [split $pin /] kind pin_name
+  set point [centre [[$block findInst ${group}_$kind] findITerm $pin_name]]
+  set choice ""
+  set choice_length 1e12
+  foreach copy $clear_copies {
+    if {[loads $copy] + [dict get $added [$copy getName]] >= $max_fanout} continue
+    set length [reach $copy $point]
+    if {$length < $choice_length} {
+      set choice $copy
+      set choice_length $length
+    }
+  }
+  if {$choice eq ""} {
+    fail "$counter: no copy of the clear strobe has room for another load"
+  }
+  dict incr added [$choice getName]
+  dict set found $counter clear $choice
+}
+
 # plan
 puts "revision: plan"
+set best_total 0.0
 foreach counter $names index $best {
   lassign [lindex $slots $index] group form
   lassign [estimate [dict get $found $counter] $group $form] total lines
+  set best_total [expr {$best_total + $total}]
   dict set found $counter slot [list $group $form]
   puts [format "revision:   %-13s %s %-4s estimated wire %.1f um" $counter $group $form $total]
   foreach line $lines {
@@ -379,16 +429,48 @@ foreach iterm $loads {
   $iterm connect $high
 }
 lappend changed [$high getName]
-$tie setDoNotTouch 0
-$tie_pin disconnect
-puts "revision:   [$version_net getName] removed with its wire, u_bit0 left open as the spare outputs are"
-set removed [list [$version_net getName]]
-odb::dbNet_destroy $version_net
-$tie setDoNotTouch 1
+
+# The tie-low keeps its net and ties the nearest low spare input of the group in place of the group's own
+# tie-low, so that no cell is left without a connection.
+set low [$block findNet ${beside}_low]
+set input ""
+set input_length 1e12
+foreach iterm [$low getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set length [expr {[reach $version_net [centre $iterm]] }]
+  if {$length < $input_length} {
+    set input $iterm
+    set input_length $length
+  }
+}
+if {$input eq ""} {
+  fail "no spare input of $beside is tied low"
+}
+set cell [$input getInst]
+$cell setDoNotTouch 0
+$low setDoNotTouch 0
+$input disconnect
+$input connect $version_net
+puts [format "revision:   %s/%s from %s to u_bit0's %s, %.1f um from u_bit0" [$cell getName] [[$input getMTerm] getName] \
+  [$low getName] [$version_net getName] $input_length]
+lappend changed [$low getName] [$version_net getName]
+set removed {}
+$cell setDoNotTouch 1
+$low setDoNotTouch 1
+$version_net setDoNotTouch 1
 $high setDoNotTouch 1
 foreach entry $nearest {
   foreach side {high low} {
     [$block findNet [lindex $entry 0]_$side] setDoNotTouch 1
+  }
+}
+
+# no net that gained loads may pass the fanout limit, tie nets aside
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match sg13g2_tie* [[[[driver_of $net] getInst] getMaster] getName]]} continue
+  if {[loads $net] > $max_fanout} {
+    fail "[$net getName] drives [loads $net] loads, more than $max_fanout"
   }
 }
 

@@ -150,10 +150,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 28 nets routed again and the version net of IDCODE bit 28 removed, from the revision script's plan
+# the 29 nets of the revision script's plan and the two held nets that the routing script freed where new
+# wires met them (runs/eco_2_1.rst)
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 31
 
 # the power goal of release 2.0
 [[goal]]

@@ -58,33 +58,52 @@ because its setup slack was 0.223 ns better than the candidate `b19`'s
 recorded figure. `runs/signoff.csv` was renewed from `r20`'s build at
 3db3c4a, and `r21` matched it.
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) |
-|---|---|---|---|---|
-| Iterations per data block | 5 at least | 5 | 5 | 5 |
-| Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | 46,376 on RTL and both netlists |
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.229 ns (worst of all modes) | +0.228 ns | +0.469 ns |
-| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (worst of all modes and corners); output hold met | +0.094 ns | +0.094 ns (shift, fast) |
-| Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 slack items at slow, typical and fast | 105 of 105 | 105 of 105 |
-| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks: every item passes |
-| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | met | met, worst 103.4 ps |
-| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.409 / 0.343 / 0.296 ns; adc_clk, clk_div4 and tck within budget | 0.408 / 0.342 / 0.295 ns with the stage on `clk`; `clk_div4` feeds only the `out_clk` pad (not judged) | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget |
-| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | 46 of 46 items | every item passes (46 items) |
-| Core utilization | 53% | 52.8% | 52.8% | 52.5% |
-| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | same outline | same outline |
-| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,276 um2 | same outline | same outline |
-| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | 1,828 to 1,830 flops (0.11%), 44 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain |
-| Hold buffers | under 8% of cell area | 2.34% (2,382 cells) | 2.34% (2,385 cells) | 3.30% (3,259 cells) |
-| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | 77.18 mW | 77.40 mW | **45.27 mW** |
-| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.2 mW over the peak window, fed at the six pads of each rail | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.4 mW | 0.36% (4.27 mV) at 45.3 mW |
-| TM2.bR spacing | 5 um beside wide lines | 0 violations | 0 violations | 0 violations |
-| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | same result on the ECO netlist | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone |
-| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | 0 of 16 unknown | 0 of 16 unknown |
-| RTL proof of the final netlist | every register | 7 of 7 items | 7 of 7 items; equiv 6 of 6 against the resynthesized patched RTL | 7 of 7 items; equiv 6 of 6 |
-| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 |
-| Bench coverage | 90% of lines and branches | 277 of 277 items | 277 of 277 items | 277 of 277 items |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 in control caught; 5 survivors listed below | 28 of 30 and 18 of 20 in control caught; 4 of the survivors below | 28 of 30 and 17 of 20 in control caught |
-| Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the resynthesized patched RTL and the ECO's netlist | 24 of 24 |
-| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | 80,840 logic cells | 78,096 logic cells |
+**Release 2.1** is the first metal-only revision of release 2.0
+(eco/README.rst). Its IDCODE reads version 1 (0x17E51001), and the five
+event counters keep an event that meets a clear: a clear in the core cycle
+of an event, or one cycle before it, leaves the counter at 1, where release
+2.0 lost the event. Eleven spare cells of two groups beside the counters
+and the tie-high beside the version ties make the change, and only the
+changed nets are routed, in a session of their own with every other wire
+held. No cell is added, removed, moved or resized, and the revision remakes
+the Metal1 to Metal4 and Via1 to Via3 masks alone (doc/integration.rst).
+`make` builds release 2.0 from the project's unchanged RTL and scripts,
+checks its final netlist and DEF against `r21`'s digests, and builds the
+revision on a copy of that database. The release 2.1 column is run `v1`,
+the revision built on a copy of `r21`'s files and signed off with
+`--record` (runs/eco_2_1.rst). It failed fanout and one goal, both mended
+in the connection script for run `v3`. The release run of both releases
+from a clean clone is not finished.
+
+| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`v1`, on `r21`'s base) |
+|---|---|---|---|---|---|
+| Iterations per data block | 5 at least | 5 | 5 | 5 | 5 |
+| Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.229 ns (worst of all modes) | +0.228 ns | +0.469 ns | +0.469 ns |
+| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (worst of all modes and corners); output hold met | +0.094 ns | +0.094 ns (shift, fast) | +0.094 ns |
+| Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 slack items at slow, typical and fast | 105 of 105 | 105 of 105 | 105 of 105 |
+| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks: every item passes | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 |
+| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | met | met, worst 103.4 ps | met, worst 103.4 ps |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.409 / 0.343 / 0.296 ns; adc_clk, clk_div4 and tck within budget | 0.408 / 0.342 / 0.295 ns with the stage on `clk`; `clk_div4` feeds only the `out_clk` pad (not judged) | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget |
+| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | 46 of 46 items | every item passes (46 items) | 31 of 46: a clear buffer at fanout 10 against 8, mended for `v3` (runs/eco_2_1.rst) |
+| Core utilization | 53% | 52.8% | 52.8% | 52.5% | 52.5% |
+| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | same outline | same outline | same outline (frozen) |
+| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,276 um2 | same outline | same outline | same outline (frozen) |
+| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | 1,828 to 1,830 flops (0.11%), 44 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain | release 2.0's chains, 40 lockup latches; shift simulation passes on every chain |
+| Hold buffers | under 8% of cell area | 2.34% (2,382 cells) | 2.34% (2,385 cells) | 3.30% (3,259 cells) | 3.30% (3,259 cells) |
+| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | 77.18 mW | 77.40 mW | **45.27 mW** | **45.27 mW** |
+| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.2 mW over the peak window, fed at the six pads of each rail | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.4 mW | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.27 mV) at 45.3 mW |
+| TM2.bR spacing | 5 um beside wide lines | 0 violations | 0 violations | 0 violations | 0 violations |
+| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | same result on the ECO netlist | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone |
+| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | 0 of 16 unknown | 0 of 16 unknown | 0 of 16 unknown |
+| RTL proof of the final netlist | every register | 7 of 7 items | 7 of 7 items; equiv 6 of 6 against the resynthesized patched RTL | 7 of 7 items; equiv 6 of 6 | 7 of 7 items; equiv 6 of 6 against the patched RTL synthesized alone |
+| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 |
+| Bench coverage | 90% of lines and branches | 277 of 277 items | 277 of 277 items | 277 of 277 items | 277 of 277 items |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 in control caught; 5 survivors listed below | 28 of 30 and 18 of 20 in control caught; 4 of the survivors below | 28 of 30 and 17 of 20 in control caught | 28 of 30 and 17 of 20 in control caught |
+| Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the resynthesized patched RTL and the ECO's netlist | 24 of 24 | 24 of 24, on the patched RTL's netlist and the revision's |
+| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | 80,840 logic cells | 78,096 logic cells | release 2.0's cells, 11 spare cells connected; 77,798 logic cells in the patched RTL's synthesis |
+| Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid | | | | frozen 11 of 11; cells added 0, removed 1 (the version tie-low, left with no connection, mended for `v3`), moved 0, resized 0; 30 nets rerouted |
+| Masks made again | metal and vias only | | | | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (doc/integration.rst) |
 
 The release 2.0 column is run `r21` at ce6cd2b (runs/release_2_0.rst):
 the sign-off command with `--release` and the project's checks in the same
@@ -111,6 +130,7 @@ the `make signoff` of run `r12` at e6b1707 (runs/release_1_1.rst).
 | `formal/` | equivalence proof of the sample unit against release 1.1 |
 | `tests/netlist/` | benches and cell models of the gate-level scan, BIST and reset simulations |
 | `doc/` | specification (`doc/spec/`), interface, design review, floorplan, power, integration |
+| `eco/` | release 2.1: RTL and bench patches, base digests, connection, routing and fill scripts |
 | `constraints/` | SDC by mode: func, shift, capture, mbist, jtag, and the flow's own |
 | `flow/`, `Makefile` | synthesis, pads, floorplan, macros, power grid, scan, clock tree, hold and routing scripts on ORFS |
 | `scripts/` | the project's checks, the gate-level simulations, hand-off views, layout pictures |
@@ -131,9 +151,12 @@ supplies), `signoff run --early` on the placed database, `make prove`
 (about a minute: a SymbiYosys proof that the gated sample unit is
 cycle-equivalent to release 1.1's, and its failure on a broken copy), and the floorplan
 check `scripts/check_floorplan.py`, which also counts the spare groups and
-measures the largest distance from a logic cell to a group. The bench,
-coverage, mutants, the power-change checks on the RTL and the proof run
-beside the flow, and the target fails when either side fails. CI passed at
+measures the largest distance from a logic cell to a group. Beside them,
+`make rev-project` writes release 2.1's patched copy and `signoff run
+signoff/teq_chip_rev1.toml --only lock,design,bench` runs its bench. The
+bench, coverage, mutants, the power-change checks on the RTL, the proof and
+the revision's bench run beside the flow, and the target fails when either
+side fails. CI passed at
 0f03148, the first commit of the project of record, in 14 min 15 s, and at
 7dc7395, with the power changes, spares and power-change checks, in 17 min
 6 s, and at b8b509a, with the pending list of the release 2.0 candidate, in
@@ -157,13 +180,22 @@ hold-buffer area, clock insertion and skew of each tree at three corners,
 macro clock advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
 `scripts/mbist_sim.py`, `scripts/reset_xsim.py` and
 `scripts/power_checks.py` on the synthesized and final netlists.
-`SIGNOFF_ARGS=--release` passes `--release` to the sign-off command.
+`SIGNOFF_ARGS=--release` passes `--release` to the sign-off command. Once
+release 2.0 is built, its sign-off starts in the background, and `make`
+builds release 2.1 in `build/teq_chip_rev1` (digest check, connection,
+routing of the changed nets, finish, GDS, fill and the layer comparison)
+and signs it off beside it with `signoff/teq_chip_rev1.toml`, each sign-off
+on `SIGNOFF_CORES` (6) threads. The revision's checks run from its patched
+copy. `make signoff-rev` signs off release 2.1 alone on a built release
+2.0.
 
 `make handoff`, run after `make signoff` on the same build, writes the
 hand-off views (filled GDS, LEF, Liberty at three corners, netlist, SPEF at
 three corners from the sign-off's extraction, SDC by mode, scan chains and
 the test pin map) into `build/teq_chip/handoff` (doc/integration.rst),
-without merging or filling the GDS again. Its `MANIFEST.txt` names the
+without merging or filling the GDS again, and release 2.1's views into
+`build/teq_chip_rev1/handoff` with `mask_layers.txt`, the layer-by-layer
+comparison of the two filled GDS files. Each `MANIFEST.txt` names the
 commit.
 
 Tools: the `signoff` command installed on the machine is the project's
@@ -176,6 +208,22 @@ be a link to a cache folder; it is never committed.
 ## Open items
 
 Releases 1.0, 1.1 and 2.0 are signed off, and `signoff/pending` is empty.
+Open from release 2.1:
+
+- The release run of release 2.0 and release 2.1 from a clean clone is not
+  finished. Release 2.1's figures come from run `v1` on a copy of `r21`'s
+  files, which failed fanout and the cells-removed goal, and from the
+  checks of run `v3` after the fix (runs/eco_2_1.rst).
+- `runs/signoff.csv` holds release 2.1's record from run `v1`, before the
+  connection script's two fixes, which change three clear connections and
+  one tie-low connection.
+- The routing script frees a held net only when the router names it in a
+  violation beside a new wire, and starts again: net `net35871` in `v1`. A
+  violation between two new wires would stop the run.
+- The bench patch times its clears by event cycles recorded from release
+  2.0's RTL (`tests/cases/counter_clear/edges.txt`), like the latencies; a
+  change of the sequencer, SPI or sample timing needs them recorded again.
+
 Open from release 2.0:
 
 - The core clock skew meets its budget at every corner only after three
