@@ -420,6 +420,28 @@ flow's own timing with placement parasitics unless the record says otherwise.
        to ``r20``'s
      - 1,631,675; power 45.27 mW
      - release_2_0.rst
+   * - v1
+     - 20cca33, on ``r21``'s files
+     - release 2.1 revision on a copy of ``r21``'s final database, sign-off
+       with ``--record``
+     - +0.469 (sign-off, every mode)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 
+     - drc and lvs pass; fanout 10 on a clear buffer, cells_removed 1;
+       failed electrical and goals
+     - 1,631,675; power 45.27 mW
+     - eco_2_1.rst
+   * - v3
+     - cc5ba92, on ``r21``'s files
+     - release 2.1 revision with the two fixes of ``v1``: 31 nets routed
+     - 
+     - 
+     - 
+     - 
+     - 0 routing violations, 0 antenna violations in the routing script
+     - 
+     - eco_2_1.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command of release
 2.0's run ``r20`` (commit 97abc76). The file was written on that run's build
@@ -428,7 +450,9 @@ with ``signoff run --only slack,power,placement,routing,exceptions,constrained
 than the candidate ``b19``'s record. It renewed 13 figures. The bench and
 synthesis figures, which it did not renew, are the same in ``b19`` and
 ``r20`` (release_2_0.rst). The release run ``r21`` at ce6cd2b passed the
-record with every figure equal.
+record with every figure equal. The rows of ``teq_chip_rev1`` were written
+by the revision's run ``v1`` at 20cca33 with ``--record``, before the two
+fixes of ``v3`` (eco_2_1.rst).
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from release
@@ -438,3 +462,8 @@ final routing picture of release 1.1 in run ``r12``
 reduced with ``convert -resize 600x -colors 64``.
 ``routed_2_0.png`` is drawn by ``scripts/layout_png.py`` from the final
 database of release 2.0, run ``r20`` (commit 97abc76).
+``revision_2_1.png`` is drawn by ``eco/revision_png.py`` from release
+2.1's routed database of run ``v3`` (commit cc5ba92): the wires of the 31
+routed nets by layer (Metal1 grey, Metal2 red, Metal3 green, Metal4 blue)
+over the cells around them, the connected spare cells in orange and the
+counters' bit-0 flops in blue.

@@ -121,6 +121,15 @@ to the patched database and to release 2.0's.
    u_core.u_seq.ev_overrun                   4        163.6    13  Metal1 Metal2 Metal3 Metal4
    net35871                                  9        138.6    26  Metal1 Metal2 Metal3
 
+.. image:: revision_2_1.png
+   :width: 500
+   :alt: routed nets of release 2.1
+
+The picture shows the 31 nets of run ``v3`` (runs/README.rst): spare groups
+``spare_074`` at the left and ``spare_084`` at the right of the counters'
+bit-0 flops, the event nets from the front end and the sample unit below,
+and ``spare_083`` with the version ties at the bottom right.
+
 Fill and masks
 --------------
 
