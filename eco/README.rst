@@ -54,6 +54,11 @@ the recorded latencies are.
    * - ``fill_revision.py``
      - Puts release 2.0's Activ and GatPoly fill back into the revision's
        GDS after metal fill is drawn again.
+   * - ``endpoint_timing.tcl``
+     - Setup and hold slack at the counters' bit-0 flops on a final
+       database with the sign-off's parasitics, for the run record.
+   * - ``revision_png.py``
+     - Picture of the routed nets over the cells around them.
 
 Change on the netlist
 ---------------------
@@ -131,6 +136,7 @@ Sign-off
 and crossings, and compares the revision with release 2.0's final database
 under ``[frozen]``. Its goals hold the cells added, removed, moved and
 resized at 0, the nets rerouted at the count of the plan and of the held
-nets that the routing script freed (31), and the power at 65.8 mW. Equivalence runs against the patched RTL synthesized on its own
+nets that the routing script freed (31), and the power at 65.8 mW.
+Equivalence runs against the patched RTL synthesized on its own
 (``rev-synth``). ``make signoff`` signs off release 2.0 and release 2.1 side
 by side, and ``make handoff`` writes both releases' views.
