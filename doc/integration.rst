@@ -494,7 +494,7 @@ tie moved and 31 nets routed again, so every cell, the clock trees, the pins
 and the supply grid are release 2.0's.
 
 ``scripts/gds_layers.py`` compares the two filled GDS files layer by layer,
-and the hand-off keeps its table as ``mask_layers.txt``. In run ``v1`` only
+and the hand-off keeps its table as ``mask_layers.txt``. In run ``v3`` only
 these masks differ, so only they are made again for release 2.1:
 
 .. list-table::
@@ -524,10 +524,16 @@ these masks differ, so only they are made again for release 2.1:
    * - Metal4
      - 50/0, fill 50/22
      - new wires, metal fill drawn again around them
+   * - Via4
+     - 66/0
+     - a via of a rerouted clear net removed
+   * - Metal5
+     - 67/0, fill 67/22
+     - a segment of a rerouted clear net removed, fill drawn again
 
-Activ, GatPoly, Cont, the wells and implants, Via4, Metal5, TopVia1,
-TopMetal1, TopVia2, TopMetal2 and the passivation are equal to release
-2.0's, the base-layer fill included.
+Activ, GatPoly, Cont, the wells and implants, TopVia1, TopMetal1, TopVia2,
+TopMetal2 and the passivation are equal to release 2.0's, the base-layer
+fill included.
 
 Open items
 ----------

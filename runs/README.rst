@@ -434,13 +434,15 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - eco_2_1.rst
    * - v3
      - cc5ba92, on ``r21``'s files
-     - release 2.1 revision with the two fixes of ``v1``: 31 nets routed
+     - release 2.1 revision with the two fixes of ``v1``, 31 nets routed,
+       ``make signoff-rev``; SIGNOFF PASS teq_chip_rev1, 31 passed
+     - +0.469 (sign-off, every mode)
+     - 0
+     - +0.094 (sign-off, fast)
      - 
-     - 
-     - 
-     - 
-     - 0 routing violations, 0 antenna violations in the routing script
-     - 
+     - drc and lvs pass; every check passes; frozen 0 cells changed, 31
+       nets rerouted
+     - 1,631,675; power 45.27 mW
      - eco_2_1.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command of release

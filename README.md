@@ -66,16 +66,18 @@ of an event, or one cycle before it, leaves the counter at 1, where release
 and the tie-high beside the version ties make the change, and only the
 changed nets are routed, in a session of their own with every other wire
 held. No cell is added, removed, moved or resized, and the revision remakes
-the Metal1 to Metal4 and Via1 to Via3 masks alone (doc/integration.rst).
+the Metal1 to Metal5 and Via1 to Via4 masks alone (doc/integration.rst).
 `make` builds release 2.0 from the project's unchanged RTL and scripts,
 checks its final netlist and DEF against `r21`'s digests, and builds the
-revision on a copy of that database. The release 2.1 column is run `v1`,
-the revision built on a copy of `r21`'s files and signed off with
-`--record` (runs/eco_2_1.rst). It failed fanout and one goal, both mended
-in the connection script for run `v3`. The release run of both releases
-from a clean clone is not finished.
+revision on a copy of that database. The release 2.1 column is run `v3`
+at cc5ba92, the revision built by `make signoff-rev` on a copy of `r21`'s
+files: **SIGNOFF PASS teq_chip_rev1: 31 passed** without `--release`, with
+every project check passing (runs/eco_2_1.rst). Run `v1` before it failed
+fanout and the cells-removed goal, both mended in the connection script.
+The release run of both releases from a clean clone at cc5ba92 (`r22`) is
+not finished.
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`v1`, on `r21`'s base) |
+| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`v3`, cc5ba92, on `r21`'s base) |
 |---|---|---|---|---|---|
 | Iterations per data block | 5 at least | 5 | 5 | 5 | 5 |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists |
@@ -85,11 +87,11 @@ from a clean clone is not finished.
 | Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks: every item passes | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 |
 | Clock-pin slew at typical | 150 ps at most | met at every register clock pin | met | met, worst 103.4 ps | met, worst 103.4 ps |
 | Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.409 / 0.343 / 0.296 ns; adc_clk, clk_div4 and tck within budget | 0.408 / 0.342 / 0.295 ns with the stage on `clk`; `clk_div4` feeds only the `out_clk` pad (not judged) | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget |
-| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | 46 of 46 items | every item passes (46 items) | 31 of 46: a clear buffer at fanout 10 against 8, mended for `v3` (runs/eco_2_1.rst) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | 46 of 46 items | every item passes (46 items) | every item passes (46 items) |
 | Core utilization | 53% | 52.8% | 52.8% | 52.5% | 52.5% |
 | Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | same outline | same outline | same outline (frozen) |
 | Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,276 um2 | same outline | same outline | same outline (frozen) |
-| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | 1,828 to 1,830 flops (0.11%), 44 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain | release 2.0's chains, 40 lockup latches; shift simulation passes on every chain |
+| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | 1,828 to 1,830 flops (0.11%), 44 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops, release 2.0's chains, 40 lockup latches; shift simulation passes on every chain |
 | Hold buffers | under 8% of cell area | 2.34% (2,382 cells) | 2.34% (2,385 cells) | 3.30% (3,259 cells) | 3.30% (3,259 cells) |
 | Peak workload power, typical corner | 65.8 mW at most from release 2.0 | 77.18 mW | 77.40 mW | **45.27 mW** | **45.27 mW** |
 | Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.2 mW over the peak window, fed at the six pads of each rail | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.4 mW | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.27 mV) at 45.3 mW |
@@ -102,8 +104,8 @@ from a clean clone is not finished.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 in control caught; 5 survivors listed below | 28 of 30 and 18 of 20 in control caught; 4 of the survivors below | 28 of 30 and 17 of 20 in control caught | 28 of 30 and 17 of 20 in control caught |
 | Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the resynthesized patched RTL and the ECO's netlist | 24 of 24 | 24 of 24, on the patched RTL's netlist and the revision's |
 | Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | 80,840 logic cells | 78,096 logic cells | release 2.0's cells, 11 spare cells connected; 77,798 logic cells in the patched RTL's synthesis |
-| Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid | | | | frozen 11 of 11; cells added 0, removed 1 (the version tie-low, left with no connection, mended for `v3`), moved 0, resized 0; 30 nets rerouted |
-| Masks made again | metal and vias only | | | | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (doc/integration.rst) |
+| Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid | | | | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) |
+| Masks made again | metal and vias only | | | | Metal1 to Metal5 and Via1 to Via4 (doc/integration.rst) |
 
 The release 2.0 column is run `r21` at ce6cd2b (runs/release_2_0.rst):
 the sign-off command with `--release` and the project's checks in the same
@@ -210,16 +212,17 @@ be a link to a cache folder; it is never committed.
 Releases 1.0, 1.1 and 2.0 are signed off, and `signoff/pending` is empty.
 Open from release 2.1:
 
-- The release run of release 2.0 and release 2.1 from a clean clone is not
-  finished. Release 2.1's figures come from run `v1` on a copy of `r21`'s
-  files, which failed fanout and the cells-removed goal, and from the
-  checks of run `v3` after the fix (runs/eco_2_1.rst).
+- The release run `r22` of release 2.0 and release 2.1 from a clean clone
+  at cc5ba92 is not finished. Release 2.1's figures come from run `v3` on a
+  copy of `r21`'s files (runs/eco_2_1.rst), signed off without `--release`.
 - `runs/signoff.csv` holds release 2.1's record from run `v1`, before the
   connection script's two fixes, which change three clear connections and
-  one tie-low connection.
+  one tie-low connection. `v3` passed it with every figure within 2%.
 - The routing script frees a held net only when the router names it in a
-  violation beside a new wire, and starts again: net `net35871` in `v1`. A
-  violation between two new wires would stop the run.
+  violation beside a new wire, and starts again (`net35851` and `net35871`
+  in `v3`, the scan enables of the counters' flops). A violation between
+  two new wires would stop the run. Each first pass spends 20 router
+  iterations on a violation that it cannot mend.
 - The bench patch times its clears by event cycles recorded from release
   2.0's RTL (`tests/cases/counter_clear/edges.txt`), like the latencies; a
   change of the sequencer, SPI or sample timing needs them recorded again.
