@@ -171,7 +171,8 @@ release build. With `make prove` added in sequence it took 22 min 51 s
 alone (acb54ed). Since the bench side runs beside the flow, it passed at
 97321f2 in about 13 min alone. A copy whose proof generator had been made
 to fail ended with `make: *** [Makefile:152: ci] Error 1` after its flow
-side had passed.
+side had passed. With release 2.1's patched copy and bench added, CI passed
+at 34374e8 in 11 min 24 s while the release run `r22` shared the machine.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
 final GDS with density fill (3 h 4 min on 8 threads in run `r21`), then
