@@ -9,9 +9,12 @@ is meant to be changed at integration.
 
 The project builds release 2.0: release 1.1's function, with the output
 stage on the core clock, at lower power, with spare cells and IDCODE
-revision ties for metal-only revisions. Release 2.0 is commit ce6cd2b,
-signed off by its release run ``r21``, and the views were written from that
-run's build. Run ``r20`` at 97abc76 built the same final netlist and DEF,
+revision ties for metal-only revisions. It then builds release 2.1, the
+first metal-only revision, on release 2.0's final database (section
+Metal-only revisions). Release 2.0 is commit ce6cd2b, signed off by its
+release run ``r21``, and release 2.1 is commit cc5ba92, whose release run
+``r22`` built and signed off both releases again and wrote both releases'
+views. Run ``r20`` at 97abc76 built the same final netlist and DEF,
 and figures marked with it hold for ``r21``. Figures marked with run ``b9``
 describe the outline, the pads, the board loads and the extraction option
 of the hand-off script, which no release has changed since. Every figure here must be read again from the
@@ -494,7 +497,7 @@ tie moved and 31 nets routed again, so every cell, the clock trees, the pins
 and the supply grid are release 2.0's.
 
 ``scripts/gds_layers.py`` compares the two filled GDS files layer by layer,
-and the hand-off keeps its table as ``mask_layers.txt``. In run ``v3`` only
+and the hand-off keeps its table as ``mask_layers.txt``. In run ``r22`` only
 these masks differ, so only they are made again for release 2.1:
 
 .. list-table::
@@ -538,8 +541,8 @@ fill included.
 Open items
 ----------
 
-Releases 1.0, 1.1 and 2.0 are signed off. The items below concern
-integration and are open as of release 2.0:
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off. The items below concern
+integration and are open as of release 2.1:
 
 * The IDCODE manufacturer field is 0 and needs a JEDEC code and a new
   netlist (interface specification, TAP).

@@ -444,6 +444,19 @@ flow's own timing with placement parasitics unless the record says otherwise.
        nets rerouted
      - 1,631,675; power 45.27 mW
      - eco_2_1.rst
+   * - r22
+     - cc5ba92 from a clean clone
+     - release 2.1 run: release 2.0 and release 2.1 by ``make signoff
+       SIGNOFF_ARGS=--release``, the project's checks and ``make handoff``;
+       SIGNOFF PASS teq_chip and teq_chip_rev1
+     - +0.469 (sign-off, every mode, both releases)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 
+     - drc and lvs pass; every check passes; release 2.0 equal to ``r21``'s
+       digests, release 2.1 equal to ``v3``
+     - 1,631,675; power 45.27 mW (both)
+     - release_2_1.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command of release
 2.0's run ``r20`` (commit 97abc76). The file was written on that run's build
@@ -454,7 +467,8 @@ synthesis figures, which it did not renew, are the same in ``b19`` and
 ``r20`` (release_2_0.rst). The release run ``r21`` at ce6cd2b passed the
 record with every figure equal. The rows of ``teq_chip_rev1`` were written
 by the revision's run ``v1`` at 20cca33 with ``--record``, before the two
-fixes of ``v3`` (eco_2_1.rst).
+fixes of ``v3`` (eco_2_1.rst). ``v3`` and the release run ``r22`` passed
+them.
 
 Pictures: ``placed.png`` and ``routed.png`` are drawn by
 ``scripts/layout_png.py`` from the database (``routed.png`` from release

@@ -7,8 +7,10 @@ the files of release 2.0's run ``r21`` (final database, netlist, DEF, filled
 GDS and scan definitions). ``v1`` at 20cca33 was signed off with
 ``--record``, which wrote the revision's rows of ``runs/signoff.csv``, and
 its two failures changed the connection script. ``v3`` at cc5ba92 is the
-revision that the release commit builds. The release run builds release 2.0
-again from a clean clone and the revision on it.
+revision that the release commit builds. The release run ``r22`` built
+release 2.0 again from a clean clone and the revision on it, with the same
+plan, the same routing and a final netlist and DEF equal to ``v3``'s byte
+for byte (runs/release_2_1.rst).
 
 Base
 ----

@@ -69,15 +69,22 @@ held. No cell is added, removed, moved or resized, and the revision remakes
 the Metal1 to Metal5 and Via1 to Via4 masks alone (doc/integration.rst).
 `make` builds release 2.0 from the project's unchanged RTL and scripts,
 checks its final netlist and DEF against `r21`'s digests, and builds the
-revision on a copy of that database. The release 2.1 column is run `v3`
-at cc5ba92, the revision built by `make signoff-rev` on a copy of `r21`'s
-files: **SIGNOFF PASS teq_chip_rev1: 31 passed** without `--release`, with
-every project check passing (runs/eco_2_1.rst). Run `v1` before it failed
-fanout and the cells-removed goal, both mended in the connection script.
-The release run of both releases from a clean clone at cc5ba92 (`r22`) is
-not finished.
+revision on a copy of that database.
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`v3`, cc5ba92, on `r21`'s base) |
+**Release 2.1 is commit cc5ba92.** Run `r22` built both releases from a
+clean clone with an empty build folder on 8 threads with `make signoff
+SIGNOFF_ARGS=--release` (199 min) and gave **SIGNOFF PASS teq_chip: 30
+passed** and **SIGNOFF PASS teq_chip_rev1: 31 passed** (rebuilt, levels
+and faults not applicable), with every project check passing on both.
+Release 2.0's rebuilt netlist and DEF equal `r21`'s digests. `make
+handoff` then wrote both releases' views, and each `MANIFEST.txt` names
+cc5ba92 (runs/release_2_1.rst). Release 2.1's final netlist and DEF are
+byte for byte those of run `v3`, which built the revision on a copy of
+`r21`'s files, and its plan, routing and endpoint timing are recorded from
+there (runs/eco_2_1.rst). Run `v1` before it failed fanout and the
+cells-removed goal, both mended in the connection script.
+
+| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) |
 |---|---|---|---|---|---|
 | Iterations per data block | 5 at least | 5 | 5 | 5 | 5 |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists |
@@ -107,10 +114,14 @@ not finished.
 | Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid | | | | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) |
 | Masks made again | metal and vias only | | | | Metal1 to Metal5 and Via1 to Via4 (doc/integration.rst) |
 
-The release 2.0 column is run `r21` at ce6cd2b (runs/release_2_0.rst):
-the sign-off command with `--release` and the project's checks in the same
-`make signoff`. Every figure equals run `r20`'s, and the sign-off command's
-record of `r20`'s figures passed. Release 1.0's figures come from the sign-off command and the project's
+The release 2.1 column is run `r22` at cc5ba92 (runs/release_2_1.rst): the
+sign-off command with `--release` and the patched copy's checks in the same
+`make signoff`, in which release 2.0 passed again with every figure of its
+column. The rerouted-net split and the masks come from the revision's logs
+in that run. The release 2.0 column is run `r21` at ce6cd2b
+(runs/release_2_0.rst): the sign-off command with `--release` and the
+project's checks in the same `make signoff`. Every figure equals run
+`r20`'s, and the sign-off command's record of `r20`'s figures passed. Release 1.0's figures come from the sign-off command and the project's
 checks in run `r10` at 59822ac (runs/release_1_0.rst), and run `r12`
 repeated every one of them;
 the scan, BIST, reset and TM2 rows from `scripts/scan_sim.py`,
@@ -175,7 +186,8 @@ side had passed. With release 2.1's patched copy and bench added, CI passed
 at 34374e8 in 11 min 24 s while the release run `r22` shared the machine.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
-final GDS with density fill (3 h 4 min on 8 threads in run `r21`), then
+final GDS with density fill (3 h 4 min on 8 threads in run `r21`, 2 h 2 min
+in run `r22`), then
 runs the sign-off command (54 min in `r21`, 61 min to the end of the
 checks) with the project's own checks
 beside it: `scripts/check_final.py` (utilization, aspect ratio, chains,
@@ -189,7 +201,8 @@ builds release 2.1 in `build/teq_chip_rev1` (digest check, connection,
 routing of the changed nets, finish, GDS, fill and the layer comparison)
 and signs it off beside it with `signoff/teq_chip_rev1.toml`, each sign-off
 on `SIGNOFF_CORES` (6) threads. The revision's checks run from its patched
-copy. `make signoff-rev` signs off release 2.1 alone on a built release
+copy. In run `r22` the revision took 31 min to its filled GDS, and the two
+sign-offs ended 39 and 78 min after the base's GDS, 199 min in all. `make signoff-rev` signs off release 2.1 alone on a built release
 2.0.
 
 `make handoff`, run after `make signoff` on the same build, writes the
@@ -210,15 +223,13 @@ be a link to a cache folder; it is never committed.
 
 ## Open items
 
-Releases 1.0, 1.1 and 2.0 are signed off, and `signoff/pending` is empty.
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off, and `signoff/pending` is empty.
 Open from release 2.1:
 
-- The release run `r22` of release 2.0 and release 2.1 from a clean clone
-  at cc5ba92 is not finished. Release 2.1's figures come from run `v3` on a
-  copy of `r21`'s files (runs/eco_2_1.rst), signed off without `--release`.
 - `runs/signoff.csv` holds release 2.1's record from run `v1`, before the
   connection script's two fixes, which change three clear connections and
-  one tie-low connection. `v3` passed it with every figure within 2%.
+  one tie-low connection. `v3` and `r22` passed it with every figure within
+  2%.
 - The routing script frees a held net only when the router names it in a
   violation beside a new wire, and starts again (`net35851` and `net35871`
   in `v3`, the scan enables of the counters' flops). A violation between
