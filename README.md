@@ -16,7 +16,9 @@ and DEF the release run `r21` repeats exactly, runs/release_2_0.rst): pads in
 green (signal), red (core supply) and yellow (I/O supply), sample macros in
 two columns at the bottom, FFT, spectrum and channel-estimate macros in two
 columns at the top, the LLR macro on the east side, and the logic in the
-central band and in the channels between the macro rows.
+central band and in the channels between the macro rows. Release 2.1
+differs from it in 31 rerouted nets around the event counters
+(runs/revision_2_1.png).
 
 ## Releases
 
