@@ -185,7 +185,8 @@ alone (acb54ed). Since the bench side runs beside the flow, it passed at
 97321f2 in about 13 min alone. A copy whose proof generator had been made
 to fail ended with `make: *** [Makefile:152: ci] Error 1` after its flow
 side had passed. With release 2.1's patched copy and bench added, CI passed
-at 34374e8 in 11 min 24 s while the release run `r22` shared the machine.
+at 34374e8 in 11 min 24 s while the release run `r22` shared the machine,
+and at 122dbc5, after the release's documents, in 7 min 50 s alone.
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
 final GDS with density fill (3 h 4 min on 8 threads in run `r21`, 2 h 2 min
