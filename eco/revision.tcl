@@ -260,7 +260,12 @@ foreach order [permutations $indices 5] {
 # The clear strobe reaches the counters through a tree of buffers, some of them already at the fanout
 # limit of the constraints, so each counter's spare cell takes the nearest copy of the strobe with room for
 # one more load.
-set max_fanout 8
+set handle [open constraints/common.sdc]
+set constraints [read $handle]
+close $handle
+if {![regexp {set_max_fanout\s+(\d+)} $constraints -> max_fanout]} {
+  fail "no set_max_fanout in constraints/common.sdc"
+}
 proc loads {net} {
   llength [lmap iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -437,7 +442,7 @@ set input ""
 set input_length 1e12
 foreach iterm [$low getITerms] {
   if {![$iterm isInputSignal]} continue
-  set length [expr {[reach $version_net [centre $iterm]] }]
+  set length [reach $version_net [centre $iterm]]
   if {$length < $input_length} {
     set input $iterm
     set input_length $length
