@@ -118,3 +118,9 @@ resized, 31 nets rerouted, wire length 5,194,603 um against release 2.0's
 
 CI passed at 34374e8, whose build and test files are those of cc5ba92, in
 11 min 24 s while this run shared the machine.
+
+After the release, 58bdd04 made the connection script read the fanout
+limit from ``constraints/common.sdc`` instead of repeating it. Run on
+``r21``'s final database, the script printed the same plan and wrote the
+same list of 29 nets as ``v3`` and ``r22``. Routing, sign-off and CI were
+not run again at that commit.
