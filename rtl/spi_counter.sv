@@ -25,7 +25,7 @@ module spi_counter #(
     if (!rst_n) begin
       count <= 16'd0;
     end else if (clear) begin
-      count <= 16'd0;
+      count <= {15'b0, event_pulse};
     end else begin
       count <= count + 16'd1;
     end

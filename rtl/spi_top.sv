@@ -281,7 +281,7 @@ module spi_top (
     end
   end
 
-  // event counters; a clear in the same cycle as an event wins
+  // event counters, which count an event in the clearing cycle
   assign clear = write_strobe && (addr_q == ADDR_CONTROL) && write_data[1];
 
   spi_counter #(.SATURATE(1'b0)) u_count_blocks (
