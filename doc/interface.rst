@@ -415,8 +415,8 @@ in part.
      - W1
      -
      - 1
-     - CLEAR. Writing 1 clears the five counters and pulses
-       ``clear_counters`` for one core cycle. Reads 0.
+     - CLEAR. Writing 1 restarts the five counters from the clearing
+       cycle and pulses ``clear_counters`` for one core cycle. Reads 0.
    * - 0x02
      - ITERATIONS
      - RW
@@ -505,10 +505,13 @@ in part.
      - 15:0
      - Front end windows clamped. Saturates at 0xFFFF.
 
-A counter adds 1 in every core cycle in which its event pulse is high. An
-event in the cycle whose closing edge applies CLEAR is lost, because the
-clear wins. STATUS and LAST_ITER show their inputs as they are in the
-cycle in which a frame takes the register value.
+A counter adds 1 in every core cycle in which its event pulse is high. After
+CLEAR, a counter holds the number of its events from the cycle whose closing
+edge applies the clear onwards. An event in that cycle is therefore counted,
+and a clear that lands in the core cycle of an event, or one cycle before
+it, leaves the counter at 1, while a clear one cycle after the event leaves
+it at 0. STATUS and LAST_ITER show their inputs as they are in the cycle in
+which a frame takes the register value.
 
 TAP
 ---
@@ -539,7 +542,7 @@ Bit 0 of every register sits next to ``tdo`` and is shifted out first, and
    * - 0x1
      - IDCODE
      - device identification, 32 bits
-     - 0x07E51001
+     - 0x27E51001
      - no effect
    * - 0x8
      - TEST_MODE
@@ -565,11 +568,12 @@ Bit 0 of every register sits next to ``tdo`` and is shifted out first, and
      - 0
      - no effect
 
-The IDCODE fields are version 0 (bits 31:28), part number 0x7E51 (bits
+The IDCODE fields are version 2 (bits 31:28), part number 0x7E51 (bits
 27:12, the value of the CHIP_ID register), manufacturer 0 (bits 11:1) and
-bit 0 at 1. The version bits come from four tie-low cells
-(``u_core.u_tap.u_version``), each placed beside a spare group's tie-high,
-so that a metal-only revision changes a bit by moving one connection. The
+bit 0 at 1. The version bits come from four tie cells
+(``u_core.u_tap.u_version``), a tie-high for bit 29 and tie-lows for the
+others, each placed beside a spare group's tie cell of the other value, so
+that a metal-only revision changes a bit by moving one connection. The
 other fields are the ``IDCODE`` parameter of ``tap_top``. The manufacturer
 field holds no JEDEC code yet, so a code assigned at integration needs a new
 netlist.
@@ -594,8 +598,9 @@ a done flag. It writes and reads whole words with every mask bit set, using
 the all-zero word for 0 and the all-one word for 1.
 
 A run starts on a rising edge of the run bit, seen through a two-stage
-synchronizer that resets to 0, when the sequencer is idle in the same core
-cycle. An edge that meets a busy sequencer, or a running BIST, is ignored.
+synchronizer that resets to 0, when the sequencer is idle and no block is
+ready in the same core cycle. An edge that meets a busy sequencer, the cycle
+in which the sequencer takes a block, or a running BIST, is ignored.
 A fall of the run bit has no effect. To start another run the tester writes
 the run bit to 0 and then to 1. For three core cycles after the core leaves
 reset the controller takes the run bit as high, so a bit that is already high
@@ -704,18 +709,22 @@ Conflicts
      - Outcome
    * - SPI write while a block is processed
      - The register changes at one core edge. ITERATIONS and TRAIN_PERIOD
-       are used from the next block start. The other registers are used as
-       their units' specifications state.
+       are used as they stand in the cycle in which the sequencer takes the
+       next block. The other registers are used as their units'
+       specifications state.
    * - A register written in the cycle in which the sequencer samples it
      - The sequencer takes the value before the write. A write one edge
        earlier is taken.
    * - CLEAR while events are counted
-     - Clear wins. An event in the clearing cycle is lost, and events from
-       the next cycle on are counted.
+     - The event in the clearing cycle is counted, and so are events from
+       the next cycle on.
    * - SPI read of a counter that is counting
      - All 16 bits come from one core cycle.
    * - BIST start while the BIST or the sequencer is busy
      - Ignored. A running test continues to its end.
+   * - BIST start in the core cycle in which the sequencer takes a block
+     - The take wins and the start is ignored, as an edge that meets a busy
+       sequencer. The block is processed as usual.
    * - Two TAP instructions
      - Only one instruction is current. The test-control register, the run
        bit and the invert bit keep their values while other instructions are

@@ -5,6 +5,7 @@ module fe_loop
   input  logic               rst_n,
   input  logic               load,
   input  logic               store,
+  input  logic               rewind,
   input  logic [3:0]         kp_shift,
   input  logic [3:0]         ki_shift,
   input  logic               train,
@@ -157,6 +158,12 @@ module fe_loop
     end else if (store) begin
       for (int h = 0; h < 4; h++) begin
         theta_start_q[h] <= theta_q[h];
+        omega_start_q[h] <= omega_q[h];
+      end
+    end else if (rewind) begin
+      // back over the block at the locked frequency, so that the next run starts at output 0 in lock
+      for (int h = 0; h < 4; h++) begin
+        theta_start_q[h] <= theta_q[h] - {omega_q[h][11:0], 8'd0};
         omega_start_q[h] <= omega_q[h];
       end
     end else begin

@@ -6,6 +6,7 @@ module fe_top
   input  logic        start,
   output logic        done,
   input  logic        train,
+  input  logic        pull_in,
   input  logic        first_iter,
   input  logic        last_iter,
   output sram_req_t   spec0_req,
@@ -45,9 +46,11 @@ module fe_top
   run_state_t state_q;
   logic [2:0] drain_q;
   logic       rate_start_q;
+  logic       rewind_q;
 
   // context and register values sampled at start
   logic               train_q;
+  logic               pull_in_q;
   logic               first_iter_q;
   logic [3:0]         kp_shift_q;
   logic [3:0]         ki_shift_q;
@@ -135,9 +138,11 @@ module fe_top
       state_q <= STATE_IDLE;
       drain_q <= 3'd0;
       rate_start_q <= 1'b0;
+      rewind_q <= 1'b0;
       done <= 1'b0;
       window_error <= 1'b0;
       train_q <= 1'b0;
+      pull_in_q <= 1'b0;
       first_iter_q <= 1'b0;
       kp_shift_q <= 4'd0;
       ki_shift_q <= 4'd0;
@@ -146,10 +151,12 @@ module fe_top
       done <= 1'b0;
       window_error <= 1'b0;
       rate_start_q <= 1'b0;
+      rewind_q <= 1'b0;
       case (state_q)
         STATE_IDLE: begin
           if (start) begin
             train_q <= train;
+            pull_in_q <= pull_in;
             first_iter_q <= first_iter;
             kp_shift_q <= pll_gains[3:0];
             ki_shift_q <= pll_gains[7:4];
@@ -158,7 +165,7 @@ module fe_top
           end
         end
         STATE_LOAD: begin
-          window_error <= (|clamped) && (train_q || first_iter_q);
+          window_error <= (|clamped) && (train_q || first_iter_q) && !pull_in_q;
           state_q <= STATE_RUN;
         end
         STATE_RUN: begin
@@ -174,6 +181,7 @@ module fe_top
               rate_start_q <= 1'b1;
               state_q <= STATE_RATE;
             end else begin
+              rewind_q <= pull_in_q;
               done <= 1'b1;
               state_q <= STATE_IDLE;
             end
@@ -413,6 +421,7 @@ module fe_top
     .rst_n      (rst_n),
     .load       (load),
     .store      (rate_start_q),
+    .rewind     (rewind_q),
     .kp_shift   (kp_shift_q),
     .ki_shift   (ki_shift_q),
     .train      (train_q),

@@ -4,6 +4,7 @@ module mbist_top (
   input  logic               run,
   input  logic               invert,
   input  logic               seq_idle,
+  input  logic               block_ready,
   output logic               func_hold,
   output logic               bist_en,
   output teq_pkg::sram_req_t bist_samp_a0,
@@ -118,7 +119,8 @@ module mbist_top (
     end
   end
 
-  assign start = run_sync && !run_prev_q && seq_idle && (state_q == MBIST_IDLE);
+  // a ready block is taken in this cycle if the sequencer is idle, and the take wins
+  assign start = run_sync && !run_prev_q && seq_idle && !block_ready && (state_q == MBIST_IDLE);
 
   // march c- operation of the current slot
   assign op_read = (element_q != 3'd0) && !phase_q;

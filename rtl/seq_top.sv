@@ -38,6 +38,7 @@ module seq_top
   input  logic        bcjr_done,
   output fft_mode_t   fft_mode,
   output logic        train,
+  output logic        pull_in,
   output logic        first_iter,
   output logic        last_iter,
 
@@ -83,8 +84,10 @@ module seq_top
   logic [3:0]  done_iterations_q;
   logic [7:0]  data_since_train_q;
   logic        run_q;
-  logic        train_due_q;
+  logic        train_first_q;
+  logic        train_now;
   logic        train_q;
+  logic        pull_in_q;
   logic        first_iter_q;
   logic        last_iter_q;
   logic        unit_done;
@@ -127,7 +130,7 @@ module seq_top
     case (step_q)
       STEP_MAP: step_next = STEP_SOFT_FFT;
       STEP_SOFT_FFT: step_next = STEP_FRONT_END;
-      STEP_FRONT_END: step_next = STEP_HYD_FFT;
+      STEP_FRONT_END: step_next = pull_in_q ? STEP_FRONT_END : STEP_HYD_FFT;
       STEP_HYD_FFT: step_next = STEP_COMBINE;
       STEP_COMBINE: step_next = train_q ? STEP_IDLE : STEP_IFFT;
       STEP_IFFT: step_next = STEP_DEMAP;
@@ -151,26 +154,25 @@ module seq_top
     end
   end
 
-  // training schedule
+  // training schedule, judged with the period of the take's own cycle
+  assign train_now = train_first_q || (train_period != 8'd0 && data_since_train_q >= train_period);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q <= 1'b0;
-      train_due_q <= 1'b1;
+      train_first_q <= 1'b1;
       data_since_train_q <= 8'd0;
     end else begin
       run_q <= run;
       if (run && !run_q) begin
-        train_due_q <= 1'b1;
+        train_first_q <= 1'b1;
         data_since_train_q <= 8'd0;
       end else if (block_take) begin
-        if (train_due_q) begin
-          train_due_q <= 1'b0;
+        train_first_q <= 1'b0;
+        if (train_q) begin
           data_since_train_q <= 8'd0;
-        end else begin
+        end else if (data_since_train_q != 8'd255) begin
           data_since_train_q <= data_since_train_q + 8'd1;
-          if (train_period != 8'd0 && (data_since_train_q + 8'd1) == train_period) begin
-            train_due_q <= 1'b1;
-          end
         end
       end
     end
@@ -185,6 +187,7 @@ module seq_top
       target_q <= 4'd1;
       done_iterations_q <= 4'd0;
       train_q <= 1'b0;
+      pull_in_q <= 1'b0;
       first_iter_q <= 1'b0;
       last_iter_q <= 1'b0;
       block_take <= 1'b0;
@@ -203,12 +206,13 @@ module seq_top
           step_q <= STEP_IDLE;
           if (run && block_ready && !bist_busy) begin
             block_take <= 1'b1;
-            ev_overrun <= !train_due_q && (requested > allowed);
-            target_q <= train_due_q ? 4'd1 : target_next;
+            ev_overrun <= !train_now && (requested > allowed);
+            target_q <= train_now ? 4'd1 : target_next;
             done_iterations_q <= 4'd0;
-            train_q <= train_due_q;
+            train_q <= train_now;
+            pull_in_q <= train_now;
             first_iter_q <= 1'b1;
-            last_iter_q <= train_due_q || (target_next == 4'd1);
+            last_iter_q <= !train_now && (target_next == 4'd1);
             step_q <= STEP_FRONT_END;
             count_q <= 3'd0;
             phase_q <= PHASE_PREP;
@@ -238,6 +242,10 @@ module seq_top
             end
             if (step_q == STEP_COMBINE && train_q) begin
               channel_valid <= 1'b1;
+            end
+            if (step_q == STEP_FRONT_END && pull_in_q) begin
+              pull_in_q <= 1'b0;
+              last_iter_q <= 1'b1;
             end
             if (step_next == STEP_IDLE) begin
               phase_q <= PHASE_IDLE;
@@ -313,6 +321,7 @@ module seq_top
     if (!rst_n) begin
       fft_mode <= FFT_HYDROPHONES;
       train <= 1'b0;
+      pull_in <= 1'b0;
       first_iter <= 1'b0;
       last_iter <= 1'b0;
       step <= STEP_IDLE;
@@ -325,6 +334,7 @@ module seq_top
         default: fft_mode <= FFT_HYDROPHONES;
       endcase
       train <= train_q;
+      pull_in <= pull_in_q;
       first_iter <= first_iter_q;
       last_iter <= last_iter_q;
       step <= step_q;

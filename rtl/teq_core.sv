@@ -136,6 +136,7 @@ module teq_core
   step_t       step;
   fft_mode_t   fft_mode;
   logic        train;
+  logic        pull_in;
   logic        first_iter;
   logic        last_iter;
   logic        block_end;
@@ -314,6 +315,7 @@ module teq_core
     .start         (fe_start),
     .done          (fe_done),
     .train         (train),
+    .pull_in       (pull_in),
     .first_iter    (first_iter),
     .last_iter     (last_iter),
     .spec0_req     (fe_spec0_req),
@@ -474,6 +476,7 @@ module teq_core
     .bcjr_done       (bcjr_done),
     .fft_mode        (fft_mode),
     .train           (train),
+    .pull_in         (pull_in),
     .first_iter      (first_iter),
     .last_iter       (last_iter),
     .send            (send),
@@ -656,6 +659,7 @@ module teq_core
     .run           (mbist_run),
     .invert        (mbist_invert),
     .seq_idle      (seq_idle),
+    .block_ready   (block_ready),
     .func_hold     (func_hold),
     .bist_en       (bist_en),
     .bist_samp_a0  (bist_samp_a0),

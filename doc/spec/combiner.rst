@@ -255,7 +255,8 @@ Combiner, training pass
 -----------------------
 
 In a training block (``train`` high) the spec memory holds the spectra of the
-received Chu sequence t[n] = exp(j pi n^2 / 256). For N = 256 its DFT is
+received Chu sequence t[n] = exp(j pi n^2 / 256), from the front end's second
+run, in which the loop has pulled in. For N = 256 its DFT is
 
 .. math::
 

@@ -362,7 +362,8 @@ Every output is registered.
 Front end
 ---------
 
-The front end runs once in each iteration of a block. In a run it produces
+The front end runs once in each iteration of a data block and twice for a
+training block. In a run it produces
 output n = 0 to 255 of each hydrophone h = 0 to 3 in the order
 (n, h) = (0, 0), (0, 1), (0, 2), (0, 3), (1, 0) and so on, one issue per
 cycle unless a window is not filled. Each hydrophone has its own loop state,
@@ -434,8 +435,8 @@ state used inside a run.
 taken as a signed value from -512 to 511, with ``A_h``'s fraction appended.
 ``sat_p`` saturates the result to the range -16 to 16 - 2^-21. The start state
 changes only at the end of a run with ``last_iter`` high, so every iteration
-of a block starts from the same state. A training block's front-end run must
-have ``last_iter`` high, and every taken block must get exactly one run with
+of a data block starts from the same state, and at the end of a pull-in run
+(see `Training runs`_). Every taken block must get exactly one run with
 ``last_iter`` high, because ``blk_linked`` assumes that the front end's start
 state belongs to the block taken before.
 
@@ -445,7 +446,7 @@ Window clamp
 When ``sat_p`` changes the position of at least one hydrophone, the window
 was further from the block start than the ring covers. The position is used
 as saturated, and ``window_error`` pulses once in the second cycle of a run
-with ``first_iter`` or ``train`` high. An unlinked block starts at position 0
+with ``first_iter`` or ``train`` high and ``pull_in`` low. An unlinked block starts at position 0
 without an error.
 
 Positions and taps
@@ -605,6 +606,28 @@ where ``r_h'`` is the new rate, ``510 r_h'`` is exact in 2^-21 units
 (``510 2^21 + 510 rho_h``), and the maximum is taken over the offsets before
 the ring index is formed. ``fe_reach`` resets to 0 and changes only here.
 
+Training runs
+~~~~~~~~~~~~~
+
+A training block gets two runs against the training symbols, the first with
+``pull_in`` high and ``last_iter`` low, the second with ``pull_in`` low and
+``last_iter`` high. The error is proportional to the sine of the phase error,
+so a loop that starts near pi from the carrier phase takes up to about 90
+symbols to lock, and outputs taken during that transient would carry it into
+the channel estimates. The first run therefore only pulls the loop in. At its
+end the phase and frequency of each hydrophone's start state take
+
+.. code-block:: text
+
+   theta_h = (theta_h(256) - 256 omega_h(256)) mod 2^20
+   omega_h = omega_h(256)
+
+and ``A_h`` and ``rho_h`` keep their values. ``256 omega_h(256)`` is the
+phase that the locked loop advances over the block, so the second run starts
+at output 0 with about the phase and frequency of the locked loop. The second
+run's outputs replace the first run's in the spec pair and go to the
+combiner's training pass, and its end state starts the next block.
+
 Ring reads
 ~~~~~~~~~~
 
@@ -648,7 +671,8 @@ for the hydrophone's next output, which reaches the update stage in cycle
 c + 9 at the earliest. ``done`` is high in the cycle after the last write.
 With ``last_iter`` high, the end-of-block state is computed after the last
 write, one hydrophone after the other, and ``done`` follows 37 cycles
-later.
+later. A pull-in run ends as a run without ``last_iter``, and its start state
+is written at the closing edge of the cycle in which ``done`` is high.
 ``window_error`` and ``done`` are registered pulses, and the clock must run
 for one cycle after ``done``. Every memory request is ``SRAM_IDLE`` while the
 unit is not running.
@@ -680,7 +704,7 @@ Ports
    * - ``clk``, ``rst_n``, ``start``, ``done``
      - in, in, in, out
      - Step handshake
-   * - ``train``, ``first_iter``, ``last_iter``
+   * - ``train``, ``pull_in``, ``first_iter``, ``last_iter``
      - in
      - Context, stable from ``start`` to ``done``
    * - ``spec0_req``, ``spec1_req``
@@ -725,7 +749,7 @@ Registers
      - Meaning
      - Reset
    * - PLL_GAINS
-     - [3:0] KP, [7:4] KI, [15:8] unused
+     - [3:0] KP, [7:4] KI, [15:8] stored and read back, no effect
      - Proportional and integral gains as in `Loop update`_
      - 0x0052 (KP = 2, gain 2, and KI = 5, gain 2^-5)
    * - DOPPLER_GAIN
@@ -741,5 +765,5 @@ saturates at ``1 +- 2^-7``.
 
 The loop gain is proportional to the output magnitude. With outputs of about
 280 in magnitude, the reset gains pull in a carrier offset of 1 kHz and any
-start phase within one training block and leave about 0.05 rad of phase
+start phase within the pull-in run of one training block and leave about 0.05 rad of phase
 jitter at 28 dB SNR. Larger signals need a larger KP and KI in proportion.

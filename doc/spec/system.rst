@@ -78,9 +78,11 @@ butterflies.
      -
      - 200
 
-A training block runs the front end against the known training symbols, the
-hydrophone FFTs and a channel-estimation pass of the combiner, which writes
-the channel estimates. It is not decoded and gives no output.
+A training block runs the front end twice against the known training
+symbols, first to pull the phase-locked loop in and then for the outputs,
+followed by the hydrophone FFTs and a channel-estimation pass of the
+combiner, which writes the channel estimates. It is not decoded and gives no
+output.
 
 The first iteration of a data block skips the mapper and the soft-symbol FFT.
 The combiner then uses zero mean and unit variance, and the front end's loop
@@ -90,8 +92,8 @@ Step handshake
 --------------
 
 Every processing unit has the same handshake with the sequencer. ``start`` is
-a one-cycle pulse. The context inputs (``train``, ``first_iter``,
-``last_iter``, and the FFT's ``mode``) are stable from the cycle of
+a one-cycle pulse. The context inputs (``train``, ``pull_in``,
+``first_iter``, ``last_iter``, and the FFT's ``mode``) are stable from the cycle of
 ``start`` until ``done``. ``done`` is a one-cycle registered pulse after the
 unit's last memory write has been issued. The sequencer waits at least four
 cycles after ``done`` before the next step starts, so that the last write has
@@ -236,21 +238,29 @@ Sequencer
 The sequencer takes a block when ``CONTROL.RUN`` is set, the sample ring
 reports the block ready and no memory BIST runs. It then runs the block's
 steps in the order of the table above and returns to idle after the output of
-a data block has left, or after the combiner pass of a training block.
+a data block has left, or after the combiner pass of a training block. The
+BIST controller accepts a start only in a cycle in which the sequencer is
+idle and no block is ready, so a take and a BIST start never fall in one
+cycle.
 
-The first block taken after ``RUN`` rises is a training block. After it,
-every block is a data block, except that with ``TRAIN_PERIOD`` = P (P > 0)
-the block after every P data blocks trains again.
+A block trains when it is the first block taken after ``RUN`` rises, or when
+``TRAIN_PERIOD``, as it stands in the cycle of the take, is above 0 and at
+least that many data blocks have been taken since the last training block.
+Every other block is a data block. The count of data blocks since the last
+training block saturates at 255.
 
 The iteration count of a data block is fixed when the block is taken. The
 requested count is ``ITERATIONS`` (0 is taken as 1). The allowed count is the
 largest n (1 to 15) for which a + n B + 300 <= 61,440, where a is the number
-of core cycles from the block's last sample to the cycle in which the
-sequencer takes the block, B = 10,000 is the longest iteration, and 300
+of core cycles counted from 0 in the cycle after ``block_end`` pulses for the
+block (its sample at offset 511 written) to the cycle in which the sequencer
+takes it, B = 10,000 is the longest iteration, and 300
 cycles cover the output and the pipeline. At least one iteration always runs.
 The block runs the smaller of the two counts, and when the allowed count is
 the smaller one ``OVERRUNS`` counts the block. ``last_iter`` is high during
-the final iteration of each block and during a training block.
+the final iteration of each data block and during a training block from its
+second front-end run on. ``pull_in`` is high during the first front-end run
+of a training block.
 
 Each step is prepared by two cycles with the unit's clock enabled, then
 ``start``, and after ``done`` four more cycles with the clock enabled before
