@@ -93,7 +93,9 @@ names the test or run that shows the fix.
      - The test-control register is reset only by ``trst_n``, which boards
        leave high, so test mode can come up at power-up.
      - serious
-     - ``rst_n`` also clears the test-control register.
+     - ``rst_n`` also clears the test-control register, and ``trst_n`` is
+       held low at power-up, since ``rst_n`` leaves the state machine and
+       the instruction register alone.
      - bench run ``tap``; ``scripts/reset_xsim.py`` (Icarus, four-state) on
        the final netlist
    * - R10

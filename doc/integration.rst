@@ -162,9 +162,8 @@ Board connections that the interface specification implies:
 
 * ``scan_en`` drives the scan enable of every flop directly, so the board
   holds it low outside scan test.
-* ``trst_n`` may be tied high, because ``rst_n`` also clears the TAP's
-  test-control register. With ``trst_n`` high the board holds ``tms`` high
-  so that any ``tck`` edges keep the TAP in Test-Logic-Reset.
+* ``trst_n`` is held low at power-up (a pull-down or the board's power-on
+  reset), since the TAP has no power-up reset of its own.
 * ``spi_miso`` and ``tdo`` float while their enables are low, so the host
   or tester side gives them a defined level if it samples them then.
 
@@ -332,8 +331,9 @@ through the ADC and output pads.
 #. Shift with ``scan_en`` high and ``clk`` and ``adc_clk`` in phase at
    25 MHz. ``scan_en`` changes at least 20 ns before the next rising edge of
    both clocks. The scan inputs ``adc_data[5:0]`` change 5 to 10 ns after a
-   rising edge, and the scan outputs change at most 10 ns after it and are
-   strobed before the next rising edge.
+   rising edge, and the scan outputs change at most 30 ns after it and are
+   strobed before the next rising edge (interface specification, Pad
+   timing).
 #. Capture with ``scan_en`` low. The capture mode is timed with ``clk`` at
    115.2 MHz and ``adc_clk`` at 7.68 MHz. After the capture pulse the first
    strobe comes before the first shift edge, at least 40 ns after the

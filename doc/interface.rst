@@ -38,6 +38,8 @@ Every input uses ``sg13g2_IOPadIn``. The data outputs and ``out_clk`` use
      - west
      - own
      - ADC word clock, 7.68 MHz (130.208 ns), asynchronous to ``clk``.
+       It may stop after a transmission, once it has given at least one
+       rising edge after the one that samples the last word.
    * - ``adc_sync``
      - in
      - west
@@ -53,7 +55,8 @@ Every input uses ``sg13g2_IOPadIn``. The data outputs and ``out_clk`` use
      - out
      - east
      - ``clk_div4``
-     - Forwarded output clock, ``clk`` divided by four (34.722 ns).
+     - Forwarded output clock, ``clk`` divided by four (34.722 ns), high
+       for two core periods and low for two.
    * - ``out_data[3:0]``
      - out
      - east
@@ -114,7 +117,7 @@ Every input uses ``sg13g2_IOPadIn``. The data outputs and ``out_clk`` use
      - in
      - south
      - async
-     - TAP reset, active low. Boards may tie it high.
+     - TAP reset, active low. Low at power-up.
    * - ``scan_en``
      - in
      - south
@@ -165,7 +168,7 @@ at least 20 ns before the next rising edge of ``clk`` and ``adc_clk``.
 While shifting, ``clk`` and ``adc_clk`` run in phase at 25 MHz. The tester
 changes the scan inputs ``adc_data[5:0]`` between 5 ns and 10 ns after a
 rising edge, and strobes the scan outputs before the next rising edge. The
-outputs change at most 10 ns after the edge. After a capture pulse the first
+outputs change at most 30 ns after the edge. After a capture pulse the first
 strobe comes before the first shift edge, at least one shift period (40 ns)
 after the capture edge.
 
@@ -209,7 +212,7 @@ bits clear. The clear of the TAP registers is asynchronous and is released
 two rising edges of ``tck`` after ``rst_n`` rises, so that no recovery path
 from the pad is left open. With ``tck`` stopped the three registers stay
 cleared, which is their functional value. ``rst_n`` leaves the TAP state
-machine and instruction register as they are.
+machine, the instruction register and the data shift register as they are.
 
 ``trst_n`` resets the TAP alone. The state machine goes to
 Test-Logic-Reset, the instruction becomes IDCODE, and the test-control
@@ -332,7 +335,8 @@ Bit 23 is sampled on the first rising edge of ``spi_sclk`` and bit 0 on the
 after the 8th rising edge, so all 16 bits come from the same cycle. It is
 returned in write frames too, where it is the value before the write. A
 write takes effect at one core clock edge 2 to 4 core
-cycles after the 24th rising edge. A frame that ends before the 24th rising
+cycles after the 24th rising edge. For the same phase of ``spi_sclk``
+against ``clk``, the read and the write take the same delay. A frame that ends before the 24th rising
 edge writes nothing. Rising edges after the 24th are ignored. Reads have no
 side effects.
 
@@ -467,7 +471,9 @@ in part.
      -
      -
      - 1
-     - A channel estimate is valid.
+     - A channel estimate is valid. Set by the combiner pass of a training
+       block and cleared by ``rst_n`` alone, so a BIST run, which leaves the
+       channel estimates at zero, does not clear it.
    * - 0x11
      - BLOCKS
      - RO
@@ -652,7 +658,9 @@ and a mismatch in any bit sets the macro's fail bit. When the invert bit is
 1 every read is compared against the inverse of its expected word, so a run
 reports fail on every macro. This makes a fail result observable on a
 fault-free part and in a netlist simulation. The invert bit is written with
-or before the run bit and must not change during a run.
+or before the run bit and must not change during a run. A ``trst_n`` pulse or
+Test-Logic-Reset during a run with the invert bit at 1 clears the bit, and
+the fail bits of that run are undefined.
 
 .. list-table::
    :header-rows: 1

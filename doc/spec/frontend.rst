@@ -246,7 +246,9 @@ With ``L`` the offset of the last written sample (``W - 1 - B`` modulo
 1,024), the waiting block becomes ready when ``block_end`` has been seen for
 it and either ``L`` >= ``need`` or no frame has arrived for 480 cycles (four
 sample periods, which happens when the ADC clock stops after the last block
-of a transmission). In the second case, if ``L`` < ``need``, ``adc_timeout``
+of a transmission). A frame is transferred at the rising edge of ``adc_clk``
+after the one that samples its last word, so the clock may stop only after
+that edge. In the second case, if ``L`` < ``need``, ``adc_timeout``
 pulses. ``L`` at that moment is latched as the block's last valid offset,
 and the front end reads every sample beyond it as zero. The test is made in
 every cycle from the registered state, so ``block_ready`` rises at the

@@ -227,9 +227,9 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer in each of the core and ADC domains, and the output logic belongs
 to the core domain. In test mode a bypass mux in each synchronizer passes
-``rst_n`` straight through. ``trst_n`` resets the TAP alone. ``rst_n`` also
-clears the TAP's test-control register, so that the chip powers up in
-functional mode with ``trst_n`` left high. The minimum lengths and what each
+``rst_n`` straight through. ``trst_n`` resets the TAP alone and is held low
+at power-up, since the TAP has no power-up reset of its own. ``rst_n`` also
+clears the TAP's test-control register. The minimum lengths and what each
 reset alone does are given in the interface specification.
 
 Sequencer
