@@ -31,16 +31,36 @@ CASES = {
                   sync_moves={2: -3, 3: 4, 4: 3, 5: -4}, tail_samples=1),
     "noisy": dict(seed=6, data_blocks=2, velocity=(0.5, 0.5), snr_db=1.0, taps=3, spread=6.0, decay=0.15, rms=500.0, iterations=3),
     "overiterate": dict(seed=5, data_blocks=2, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15, rms=800.0, iterations=15),
+    "phase_near_pi": dict(seed=40, data_blocks=2, velocity=(0.0, 0.0), snr_db=28.0, taps=1, flat=True, phase=2.8, rms=560.0,
+                          iterations=5, pll_gains=None, doppler_gain=None),
+    "phase_past_pi": dict(seed=41, data_blocks=2, velocity=(0.0, 0.0), snr_db=28.0, taps=1, flat=True, phase=-3.0, rms=560.0,
+                          iterations=5, pll_gains=None, doppler_gain=None),
+    "train_period_set": dict(seed=7, data_blocks=3, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15, rms=800.0,
+                             iterations=3, spi_writes=[(2, TRAIN_PERIOD, 2)]),
+    "train_period_lowered": dict(seed=8, data_blocks=4, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15,
+                                 rms=800.0, iterations=3, train_period=2, spi_writes=[(3, TRAIN_PERIOD, 1)]),
+    "train_period_raised": dict(seed=9, data_blocks=4, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15,
+                                rms=800.0, iterations=3, train_period=2, spi_writes=[(2, TRAIN_PERIOD, 3)]),
+    "train_period_overdue": dict(seed=10, data_blocks=4, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15,
+                                 rms=800.0, iterations=3, spi_writes=[(3, TRAIN_PERIOD, 2)]),
 }
 
 
-def schedule(data_blocks, train_period):
-    # training flag of each block: the first block, and the block after every train_period data blocks
+def schedule(data_blocks, train_period, writes=()):
+    # training flag of each block under the sequencer's rule, with TRAIN_PERIOD written after the given output blocks
+    periods = {output: value & 0xFF for output, address, value in writes if address == TRAIN_PERIOD}
     train = [True]
-    for b in range(data_blocks):
-        train.append(False)
-        if train_period and (b + 1) % train_period == 0 and b + 1 < data_blocks:
+    since = 0
+    outputs = 0
+    while outputs < data_blocks:
+        if train_period and since >= train_period:
             train.append(True)
+            since = 0
+        else:
+            train.append(False)
+            since = min(since + 1, receiver.COUNT_MAX)
+            outputs += 1
+            train_period = periods.get(outputs, train_period)
     return train
 
 
@@ -56,7 +76,8 @@ def build(settings):
     rng = np.random.default_rng(settings["seed"])
     data_blocks = settings["data_blocks"]
     info = rng.integers(0, 2, size=(data_blocks, code.INFO_BITS))
-    train = schedule(data_blocks, settings.get("train_period", 0))
+    writes = settings.get("spi_writes", [])
+    train = schedule(data_blocks, settings.get("train_period", 0), writes)
     data = iter(info)
     blocks = [transmitter.chu() if flag else transmitter.data_block(next(data)) for flag in train]
     filler = transmitter.data_block(rng.integers(0, 2, size=code.INFO_BITS))
@@ -66,8 +87,11 @@ def build(settings):
     # a stream that stops right after its last block leaves that block to the bounded wait
     samples = syncs[-1] + settings.get("tail_samples", TAIL_SAMPLES)
     warp = channel.time_warp(samples, *settings["velocity"])
-    paths = channel.random_paths(rng, taps=settings["taps"], spread=settings["spread"], decay=settings.get("decay", 0.5))
-    phase = rng.uniform(0, 2 * np.pi)
+    if settings.get("flat"):
+        paths = [(np.zeros(1), np.ones(1, dtype=np.complex128))] * channel.HYDROPHONES
+    else:
+        paths = channel.random_paths(rng, taps=settings["taps"], spread=settings["spread"], decay=settings.get("decay", 0.5))
+    phase = settings["phase"] if "phase" in settings else rng.uniform(0, 2 * np.pi)
     clean = channel.propagate(symbols, warp, paths, phase=phase)
     noisy = channel.add_noise(rng, clean, settings["snr_db"])
     gain = settings["rms"] / np.sqrt(np.mean(np.abs(clean) ** 2))
@@ -79,13 +103,17 @@ def build(settings):
     registers = [(ITERATIONS, settings["iterations"])]
     if settings.get("train_period", 0):
         registers.append((TRAIN_PERIOD, settings["train_period"]))
-    registers += [
-        (NOISE_VAR, noise_var),
-        (PLL_GAINS, settings.get("pll_gains", PLL_SETTING)),
-        (DOPPLER_GAIN, doppler_gain() & 0xFFFF),
-    ]
+    registers.append((NOISE_VAR, noise_var))
+
+    # a loop register set to None keeps its reset value
+    pll_gains = settings.get("pll_gains", PLL_SETTING)
+    if pll_gains is not None:
+        registers.append((PLL_GAINS, pll_gains))
+    gain_setting = settings.get("doppler_gain", doppler_gain())
+    if gain_setting is not None:
+        registers.append((DOPPLER_GAIN, gain_setting & 0xFFFF))
     return dict(info=info, re=re, im=im, gain=gain, samples=samples, blocks=len(blocks), training_blocks=sum(train),
-                syncs=syncs, registers=registers)
+                syncs=syncs, registers=registers, writes=writes, train=train)
 
 
 def doppler_gain():
@@ -114,9 +142,9 @@ def nibbles(info):
 
 def decode(result):
     registers = receiver.Registers(result["registers"])
-    model = receiver.Receiver(result["re"], result["im"], registers, syncs=result["syncs"])
+    model = receiver.Receiver(result["re"], result["im"], registers, syncs=result["syncs"], writes=result["writes"])
     decoded, counters = model.run()
-    assert len(model.log) == result["blocks"]
+    assert [entry["train"] for entry in model.log] == result["train"]
     return model, decoded, counters
 
 
@@ -169,6 +197,12 @@ def write_case(name, settings, directory, dump_directory=None):
         f"velocity_mps={velocity[0]},{velocity[1]}",
         f"carrier_hz={channel.CARRIER:.0f}",
         f"paths={settings['taps']}",
+    ]
+    if settings.get("flat"):
+        info.append("channel=flat, the same on every hydrophone")
+    if "phase" in settings:
+        info.append(f"carrier_phase_rad={settings['phase']}")
+    info += [
         f"adc_gain={result['gain']:.3f}",
         f"samples={result['samples']}",
         f"adc_words={result['samples'] * 8}",
@@ -180,6 +214,8 @@ def write_case(name, settings, directory, dump_directory=None):
         f"expect_window_errors={counters['window_errors']}",
         f"expect_last_iter={counters['last_iter']}",
     ]
+    if result["writes"]:
+        info.append("spi_writes=" + ",".join(f"{output}:{address:02x}:{value:04x}" for output, address, value in result["writes"]))
     with open(os.path.join(directory, "info.txt"), "w") as handle:
         handle.write("\n".join(info) + "\n")
     if dump_directory:

@@ -96,9 +96,10 @@ def signed_offset(start_position, block_start):
     return (integer << FRACTION) | (start_position & (ONE - 1))
 
 
-def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_iter, decoder_llr=None):
+def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_iter, decoder_llr=None, pull_in=False):
     # tap(h, offset) returns the 12-bit (re, im) sample of hydrophone h at an offset from the block start,
     # already zero above blk_last and below -blk_history
+    assert not (pull_in and (last_iter or not train))
     kp, ki = gain_functions(pll_gains)
     gain = doppler_gain - (1 << 16) if doppler_gain & 0x8000 else doppler_gain
     if not train and not first_iter:
@@ -150,8 +151,15 @@ def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_ite
             end_states.append(end)
             last = ((position + 510 * ONE + 510 * end.rho) >> FRACTION) + 2
             reach = last if reach is None else max(reach, last)
-    result = dict(outputs=outputs, window_error=clamped and (first_iter or train))
-    if last_iter:
+        elif pull_in:
+            # rewind the phase by the advance of the locked loop over the block
+            end = state.copy()
+            end.theta = (theta - 256 * omega) & PHASE_MASK
+            end.omega = omega
+            end_states.append(end)
+    result = dict(outputs=outputs, window_error=clamped and (first_iter or train) and not pull_in)
+    if last_iter or pull_in:
         result["states"] = end_states
+    if last_iter:
         result["reach"] = (block["start"] + reach) % 1024
     return result

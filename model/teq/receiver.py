@@ -17,6 +17,14 @@ PLL_GAINS_RESET = 0x0052
 DOPPLER_GAIN_RESET = 0x0000
 
 
+COUNT_MAX = 255
+
+REGISTER_NAMES = {0x02: "iterations", 0x03: "train_period", 0x04: "noise_var", 0x05: "pll_gains", 0x06: "doppler_gain",
+                  0x07: "sync_tolerance"}
+REGISTER_MASKS = {0x02: 0xF, 0x03: 0xFF, 0x04: 0xFFFF, 0x05: 0xFFFF, 0x06: 0xFFFF, 0x07: 0xF}
+BETWEEN_BLOCKS = (0x02, 0x03, 0x04, 0x05, 0x06)
+
+
 class Registers:
     def __init__(self, writes=()):
         self.iterations = 5
@@ -25,11 +33,12 @@ class Registers:
         self.pll_gains = PLL_GAINS_RESET
         self.doppler_gain = DOPPLER_GAIN_RESET
         self.sync_tolerance = 4
-        names = {0x02: "iterations", 0x03: "train_period", 0x04: "noise_var", 0x05: "pll_gains", 0x06: "doppler_gain", 0x07: "sync_tolerance"}
-        widths = {0x02: 0xF, 0x03: 0xFF, 0x04: 0xFFFF, 0x05: 0xFFFF, 0x06: 0xFFFF, 0x07: 0xF}
         for address, value in writes:
-            if address in names:
-                setattr(self, names[address], value & widths[address])
+            self.write(address, value)
+
+    def write(self, address, value):
+        if address in REGISTER_NAMES:
+            setattr(self, REGISTER_NAMES[address], value & REGISTER_MASKS[address])
 
 
 def allowed_iterations(delay):
@@ -79,12 +88,17 @@ def ring_blocks(sync, tolerance):
 
 
 class Receiver:
-    def __init__(self, re, im, registers, syncs=None, take_delay=None):
-        # re, im: ADC words per hydrophone from the first sample after RUN rises; syncs: samples that carry adc_sync
+    def __init__(self, re, im, registers, syncs=None, take_delay=None, writes=()):
+        # re, im: ADC words per hydrophone from the first sample after RUN rises; syncs: samples that carry adc_sync;
+        # writes: (output block, address, value), written after that many data blocks have given their output
         self.re = np.asarray(re, dtype=np.int64)
         self.im = np.asarray(im, dtype=np.int64)
         self.registers = registers
         self.take_delay = take_delay
+        self.writes = {}
+        for output, address, value in writes:
+            assert output >= 1 and address in BETWEEN_BLOCKS, "no such write between blocks"
+            self.writes.setdefault(output, []).append((address, value))
         samples = self.re.shape[1]
         self.sync = np.zeros(samples, dtype=bool)
         self.sync[np.arange(0, samples, BLOCK) if syncs is None else np.asarray(syncs, dtype=np.int64)] = True
@@ -124,19 +138,23 @@ class Receiver:
             return (int(self.re[h, g]), int(self.im[h, g]))
         return tap
 
-    def _front_end(self, block, train, first_iter, last_iter):
+    def _front_end(self, block, train, first_iter, last_iter, pull_in=False):
         result = frontend.run(self._tap(block), block, self.states, self.registers.pll_gains, self.registers.doppler_gain,
-                              train, first_iter, last_iter, self.decoder_llr)
-        if last_iter:
+                              train, first_iter, last_iter, self.decoder_llr, pull_in)
+        if last_iter or pull_in:
             self.states = result["states"]
+        if last_iter:
             self.reach = result["reach"]
         return result
 
     def training(self, block):
+        pull_in = self._front_end(block, True, True, False, pull_in=True)
+        pulled_in = [(state.theta, state.omega) for state in self.states]
         result = self._front_end(block, True, True, True)
         spectra, exponents = _spectra(result["outputs"])
         self.estimates, self.power, self.chest_exponent = combiner.training_pass(spectra, exponents)
-        return dict(window_error=result["window_error"], exponents=exponents, front_end=result["outputs"],
+        return dict(window_error=result["window_error"], exponents=exponents,
+                    pull_in=pull_in["outputs"], pulled_in=np.array(pulled_in), front_end=result["outputs"],
                     spectra=np.array(spectra), chest=np.array(self.estimates), power=self.power,
                     chest_exponent=self.chest_exponent)
 
@@ -179,8 +197,10 @@ class Receiver:
             taken = record["start"]
             if block["timeout"]:
                 counters["adc_timeouts"] += 1
-            train = index == 0 or (self.registers.train_period > 0 and data_since_training == self.registers.train_period)
-            entry = dict(index=index, train=train, start=record["start"], need=block["need"], linked=block["linked"])
+            period = self.registers.train_period
+            train = index == 0 or (period > 0 and data_since_training >= period)
+            entry = dict(index=index, train=train, start=record["start"], need=block["need"], linked=block["linked"],
+                         train_period=period)
             if train:
                 data_since_training = 0
                 result = self.training(block)
@@ -188,7 +208,7 @@ class Receiver:
                 entry.update(exponents=result["exponents"], training=result)
                 self.log.append(entry)
                 continue
-            data_since_training += 1
+            data_since_training = min(data_since_training + 1, COUNT_MAX)
             delay = self.take_delay if self.take_delay is not None else (max(block["need"], BLOCK - 1) - (BLOCK - 1)) * CYCLES_PER_SAMPLE + 20
             requested = max(1, self.registers.iterations)
             allowed = allowed_iterations(delay)
@@ -205,4 +225,8 @@ class Receiver:
             counters["blocks"] += 1
             entry.update(iterations=count, delay=delay, results=iterations)
             self.log.append(entry)
+
+            # host writes after this output, in place before the next take
+            for address, value in self.writes.get(counters["blocks"], ()):
+                self.registers.write(address, value)
         return np.array(decoded), counters

@@ -3,6 +3,7 @@ import sys
 import tempfile
 
 import numpy as np
+import pytest
 
 MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, MODEL)
@@ -38,15 +39,14 @@ def test_adc_word_format():
     assert np.all(words[1:8 * 512] < 0x1000)
 
 
-def test_committed_case_matches_generator():
-    case = os.path.join(os.path.dirname(MODEL), "tests", "cases", "saturated")
-    if not os.path.isdir(case):
-        return
+@pytest.mark.parametrize("name", ["saturated", "phase_near_pi", "train_period_overdue"])
+def test_committed_case_matches_generator(name):
+    case = os.path.join(os.path.dirname(MODEL), "tests", "cases", name)
     with tempfile.TemporaryDirectory() as folder:
-        gen_vectors.write_case("saturated", gen_vectors.CASES["saturated"], folder)
-        for name in ("adc.mem", "out.mem", "regs.mem", "info.txt"):
-            with open(os.path.join(folder, name)) as fresh, open(os.path.join(case, name)) as committed:
-                assert fresh.read() == committed.read(), name
+        assert gen_vectors.write_case(name, gen_vectors.CASES[name], folder) == 0
+        for file in ("adc.mem", "out.mem", "regs.mem", "info.txt"):
+            with open(os.path.join(folder, file)) as fresh, open(os.path.join(case, file)) as committed:
+                assert fresh.read() == committed.read(), file
 
 
 def sync_stream(offsets, tail=40):
@@ -78,10 +78,50 @@ def test_boundaries_beyond_tolerance():
     assert errors == 2
 
 
+def kinds(flags):
+    return "".join("T" if flag else "D" for flag in flags)
+
+
 def test_training_schedule():
-    assert gen_vectors.schedule(2, 0) == [True, False, False]
-    assert gen_vectors.schedule(2, 1) == [True, False, True, False]
-    assert gen_vectors.schedule(3, 2) == [True, False, False, True, False]
+    assert kinds(gen_vectors.schedule(2, 0)) == "TDD"
+    assert kinds(gen_vectors.schedule(2, 1)) == "TDTD"
+    assert kinds(gen_vectors.schedule(3, 2)) == "TDDTD"
+    period = gen_vectors.TRAIN_PERIOD
+    assert kinds(gen_vectors.schedule(3, 0, [(2, period, 2)])) == "TDDTD"
+    assert kinds(gen_vectors.schedule(4, 2, [(3, period, 1)])) == "TDDTDTD"
+    assert kinds(gen_vectors.schedule(4, 2, [(2, period, 3)])) == "TDDDTD"
+    assert kinds(gen_vectors.schedule(4, 0, [(3, period, 2)])) == "TDDDTD"
+
+
+class SequenceOnly(receiver.Receiver):
+    # block kinds and register writes alone, without the processing
+
+    def training(self, block):
+        return dict(window_error=False, exponents=None)
+
+    def iteration(self, block, first_iter, last_iter):
+        return dict(decisions=np.zeros(252, dtype=np.int64), window_error=False)
+
+
+def sequence(blocks, registers, writes):
+    samples = np.zeros((4, blocks * receiver.BLOCK + 32), dtype=np.int64)
+    model = SequenceOnly(samples, samples, receiver.Registers(registers), writes=writes)
+    model.run()
+    return kinds(entry["train"] for entry in model.log)
+
+
+def test_sequencer_takes_the_period_at_the_take():
+    period = gen_vectors.TRAIN_PERIOD
+    for data_blocks, start, writes in ((3, 0, [(2, period, 2)]), (4, 2, [(3, period, 1)]), (4, 2, [(2, period, 3)]),
+                                       (4, 0, [(3, period, 2)]), (5, 3, [(1, period, 0), (2, period, 1)])):
+        expected = kinds(gen_vectors.schedule(data_blocks, start, writes))
+        assert sequence(len(expected), [(period, start)], writes) == expected
+
+
+def test_sequencer_count_saturates():
+    # 300 data blocks with TRAIN_PERIOD at 0, then 255: the count stands at 255, so the next block trains
+    period = gen_vectors.TRAIN_PERIOD
+    assert sequence(303, [], [(300, period, 255)]) == "T" + "D" * 300 + "TD"
 
 
 def test_moved_syncs_leave_the_front_end_outputs_unchanged():

@@ -74,6 +74,61 @@ def test_loop_locks_to_a_static_phase():
     assert result["states"][0].position == 512 << frontend.FRACTION
 
 
+def chu_tap(amplitude, angle):
+    symbols = transmitter.chu() * amplitude * np.exp(1j * angle)
+
+    def tap(h, offset):
+        if offset < 0 or offset % 2 or offset >= 512:
+            return (0, 0)
+        value = symbols[offset // 2]
+        return (int(round(value.real)), int(round(value.imag)))
+
+    return tap
+
+
+def test_pull_in_rewinds_the_phase():
+    tap = chu_tap(560, 1.0)
+    block = dict(start=0, linked=False)
+    state = frontend.StartState()
+    state.position = 37 << frontend.FRACTION
+    state.theta = 0x40000
+    state.omega = -20
+    state.rho = 3
+    pull_in = frontend.run(tap, block, [state], 0x0052, 0xE148, True, True, False, pull_in=True)
+    full = frontend.run(tap, block, [state], 0x0052, 0xE148, True, True, True)
+    assert np.array_equal(pull_in["outputs"], full["outputs"])
+    assert "reach" not in pull_in
+    start, end = pull_in["states"][0], full["states"][0]
+    assert start.theta == (end.theta - 256 * end.omega) % (1 << 20)
+    assert start.omega == end.omega
+    assert start.position == state.position and start.rho == state.rho
+
+
+def test_pull_in_gives_no_window_error():
+    block = dict(start=0, linked=True)
+    state = frontend.StartState()
+    state.position = 100 << frontend.FRACTION
+    tap = chu_tap(560, 0.0)
+    assert not frontend.run(tap, block, [state], 0x0052, 0, True, True, False, pull_in=True)["window_error"]
+    assert frontend.run(tap, block, [state], 0x0052, 0, True, True, True)["window_error"]
+
+
+def test_pull_in_locks_near_pi():
+    # reset gains at outputs of about 280: the second run is locked from its first output
+    symbols = transmitter.chu()
+    for angle in (2.8, -3.0):
+        tap = chu_tap(560, angle)
+        block = dict(start=0, linked=False)
+        pull_in = frontend.run(tap, block, [frontend.StartState()], 0x0052, 0, True, True, False, pull_in=True)
+        second = frontend.run(tap, block, pull_in["states"], 0x0052, 0, True, True, True)
+        errors = []
+        for result in (pull_in, second):
+            y = result["outputs"][0, :, 0] + 1j * result["outputs"][0, :, 1]
+            errors.append(np.abs(np.angle(y / symbols)))
+        assert errors[0][0] > 2.5 and errors[0][:32].min() > 1.0
+        assert errors[1].max() < 0.2
+
+
 def test_mapper_and_demapper_bit_order():
     rng = np.random.default_rng(7)
     llr = rng.integers(-127, 128, code.CODE_BITS)
