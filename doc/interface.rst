@@ -426,15 +426,16 @@ in part.
      - RW
      - 0x0005
      - 3:0
-     - Iterations per data block, sampled at block start. 0 reads as 0
-       and is taken as 1.
+     - Iterations per data block, sampled in the cycle in which the
+       sequencer takes the block. 0 reads as 0 and is taken as 1.
    * - 0x03
      - TRAIN_PERIOD
      - RW
      - 0x0000
      - 7:0
-     - Data blocks between training blocks. 0 trains only on the first
-       block after RUN rises.
+     - Data blocks between training blocks, sampled in the cycle in which
+       the sequencer takes a block. 0 trains only on the first block after
+       RUN rises.
    * - 0x04
      - NOISE_VAR
      - RW
@@ -548,7 +549,7 @@ Bit 0 of every register sits next to ``tdo`` and is shifted out first, and
    * - 0x1
      - IDCODE
      - device identification, 32 bits
-     - 0x27E51001
+     - 0x07E51001
      - no effect
    * - 0x8
      - TEST_MODE
@@ -574,12 +575,11 @@ Bit 0 of every register sits next to ``tdo`` and is shifted out first, and
      - 0
      - no effect
 
-The IDCODE fields are version 2 (bits 31:28), part number 0x7E51 (bits
+The IDCODE fields are version 0 (bits 31:28), part number 0x7E51 (bits
 27:12, the value of the CHIP_ID register), manufacturer 0 (bits 11:1) and
-bit 0 at 1. The version bits come from four tie cells
-(``u_core.u_tap.u_version``), a tie-high for bit 29 and tie-lows for the
-others, each placed beside a spare group's tie cell of the other value, so
-that a metal-only revision changes a bit by moving one connection. The
+bit 0 at 1. The version bits come from four tie-low cells
+(``u_core.u_tap.u_version``), each placed beside a spare group's tie-high,
+so that a metal-only revision changes a bit by moving one connection.
 other fields are the ``IDCODE`` parameter of ``tap_top``. The manufacturer
 field holds no JEDEC code yet, so a code assigned at integration needs a new
 netlist.
@@ -704,8 +704,10 @@ controller leaves idle:
 ``func_hold`` holds every functional memory enable low for the whole run.
 The macros see no enable in the two cycles before and the two cycles after
 each change of ``bist_en``. After a run every macro holds zeros. A block
-received or processed during a run is lost, so the host keeps CONTROL.RUN at
-0 while the BIST runs.
+received or processed during a run is lost: a block that is ready when a
+run ends is taken and decoded from the zeroed samples, and data blocks are
+decoded against zero channel estimates until the next training block. The
+host therefore keeps CONTROL.RUN at 0 while the BIST runs.
 
 Conflicts
 ---------

@@ -18,8 +18,12 @@ two changes, both through the spare groups and revision ties that release
   cycle before it, now leaves the counter at 1, and a clear one cycle after
   it leaves 0.
 
-The project's RTL, bench and scripts stay those of release 2.0, so that
-``make`` rebuilds release 2.0's database first. This folder holds the change.
+The files here build release 2.1 at commit cc5ba92, whose ``make signoff``
+rebuilds release 2.0's database, checks it against run ``r21``'s digests and
+builds the revision on a copy of it. The project's RTL and bench now hold the
+two changes themselves, and release 2.2 is a new layout of every layer, so
+the patches no longer apply to the current tree and nothing in this folder
+is part of the build or of CI.
 The bench patch's clears are timed by event cycles recorded from release
 2.0's RTL by its ``tb/record_clears.py``. The bench opens them from the
 project's root, so ``tests/cases/counter_clear/edges.txt`` is kept there, as

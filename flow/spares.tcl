@@ -314,8 +314,8 @@ foreach centre $centres {
   incr index
 }
 
-# Each IDCODE version tie goes east of the ties of the group nearest its load, beside a spare tie of
-# either value, so that a metal-only revision moves one connection per bit.
+# Each IDCODE version tie goes beside the tie-high of the group nearest its load, so that a metal-only
+# revision moves one connection per bit.
 set beside {}
 foreach name $ties {
   set tie [$block findInst $name]

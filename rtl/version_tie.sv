@@ -3,13 +3,13 @@ module version_tie (
 );
 
   // The version is drawn from kit tie cells rather than constants, so that a metal-only revision can
-  // move one bit to the tie of the other value in the spare group placed beside it.
+  // move one bit to the tie-high of the spare group placed beside it.
   sg13g2_tielo u_bit0 (
     .L_LO (version[0])
   );
 
-  sg13g2_tiehi u_bit1 (
-    .L_HI (version[1])
+  sg13g2_tielo u_bit1 (
+    .L_LO (version[1])
   );
 
   sg13g2_tielo u_bit2 (

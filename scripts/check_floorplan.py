@@ -58,7 +58,7 @@ SPARE_CELLS = {
     "tielo": (1, r"sg13g2_tielo"),
 }
 VERSION_TIES = "u_core.u_tap.u_version."
-VERSION_TIE_MASTERS = {"sg13g2_tielo": "tiehi", "sg13g2_tiehi": "tielo"}
+VERSION_TIE_MASTER = "sg13g2_tielo"
 VERSION_TIE_DISTANCE = 20.0
 
 failures = []
@@ -265,18 +265,16 @@ def check_spares(insts, dbu):
           f"largest distance from a logic cell to a spare group {farthest[0]:.1f} um, {farthest[1]} "
           f"({SPARE_REACH:g} um at most)")
 
-    # version ties: tie cells, kept, each beside a spare group's tie of the other value
+    # version ties: tie-low cells, kept, each beside the tie-high of a spare group
     ties = sorted((inst for inst in insts if inst.getName().startswith(VERSION_TIES)), key=lambda inst: inst.getName())
-    spare_ties = {kind: [centre(inst.getBBox()) for group, cells in groups.items() for found, inst in cells if found == kind]
-                  for kind in ("tiehi", "tielo")}
-    check(len(ties) == 4 and all(tie.getMaster().getName() in VERSION_TIE_MASTERS and tie.isDoNotTouch() for tie in ties),
-          f"{len(ties)} IDCODE version ties, tie cells and dont_touch (4)")
+    highs = [centre(inst.getBBox()) for group, cells in groups.items() for kind, inst in cells if kind == "tiehi"]
+    check(len(ties) == 4 and all(tie.getMaster().getName() == VERSION_TIE_MASTER and tie.isDoNotTouch() for tie in ties),
+          f"{len(ties)} IDCODE version ties, {VERSION_TIE_MASTER} and dont_touch (4)")
     for tie in ties:
-        other = VERSION_TIE_MASTERS.get(tie.getMaster().getName(), "tiehi")
         x, y = centre(tie.getBBox())
-        distance = min((math.hypot(x - tx, y - ty) / dbu for tx, ty in spare_ties[other]), default=float("inf"))
+        distance = min((math.hypot(x - hx, y - hy) / dbu for hx, hy in highs), default=float("inf"))
         check(distance <= VERSION_TIE_DISTANCE,
-              f"{tie.getName()} is {distance:.1f} um from a spare {other} ({VERSION_TIE_DISTANCE:g} um at most)")
+              f"{tie.getName()} is {distance:.1f} um from a spare tie-high ({VERSION_TIE_DISTANCE:g} um at most)")
 
 
 def main():

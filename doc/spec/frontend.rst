@@ -447,8 +447,8 @@ Window clamp
 
 When ``sat_p`` changes the position of at least one hydrophone, the window
 was further from the block start than the ring covers. The position is used
-as saturated, and ``window_error`` pulses once in the second cycle of a run
-with ``first_iter`` or ``train`` high and ``pull_in`` low. An unlinked block starts at position 0
+as saturated, and ``window_error`` pulses once in the second cycle of each
+run with ``pull_in`` low and either ``first_iter`` or ``train`` high. An unlinked block starts at position 0
 without an error.
 
 Positions and taps

@@ -259,8 +259,9 @@ cycles cover the output and the pipeline. At least one iteration always runs.
 The block runs the smaller of the two counts, and when the allowed count is
 the smaller one ``OVERRUNS`` counts the block. ``last_iter`` is high during
 the final iteration of each data block and during a training block from its
-second front-end run on. ``pull_in`` is high during the first front-end run
-of a training block.
+second front-end run on. ``first_iter`` is high during the first iteration
+of a data block and during the whole of a training block, and ``pull_in``
+during the first front-end run of a training block.
 
 Each step is prepared by two cycles with the unit's clock enabled, then
 ``start``, and after ``done`` four more cycles with the clock enabled before
