@@ -16,8 +16,13 @@ specification, the interface specification and the power chapter's
 section on consumption to a reviewer who had no part in them. V1 was found
 by the checks of the power changes. T1 to T4 are from a review of the plan
 of release 2.1 (metal-only revision 1), given with the requirements and the
-whole plan to a reviewer who had no part in it. "Covered by"
-names the test or run that shows the fix.
+whole plan to a reviewer who had no part in it. U1 to U6 are from a review
+of the specification changes of release 2.2 (the training runs, the
+training schedule, a BIST start against a block take, and the counters and
+version ties carried over from release 2.1), given with the requirements and
+the plan to a reviewer who had no part in them, who read for about twenty
+minutes and ran no tool. "Covered by" names the test or run that shows the
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -461,3 +466,63 @@ names the test or run that shows the fix.
        event's cycle or one cycle before reads 1, one cycle after reads 0.
      - the bench patch's clears at the three offsets, on the patched RTL
        and the revision's netlist
+   * - U1
+     - The rewind uses the frequency word alone. With KI = 15 the word stays
+       0, so at a 1 kHz carrier offset the first-order loop locks with a
+       lag and the second run starts about 3.1 rad from the carrier phase,
+       and slow integrators (KI = 8 to 10) leave 1.8 to 2.7 rad on the first
+       training block.
+     - serious, at gains other than the reset values
+     - No change. The model at a 1 kHz offset of either sign (flat channel,
+       28 dB, three data blocks, start phases 0, 1 and 2 rad) decodes with
+       wrong bits at every one of the six points with PLL_GAINS 0x00F2 and
+       0x0082, both before and after the change, so those settings did not
+       serve such an offset before either. The pull-in statement of the front end
+       specification (Registers) is made for the reset gains.
+     - scratch runs of the model at 397c51a and 1ff2985; the cases
+       ``phase_near_pi`` and ``phase_past_pi`` at the reset gains
+   * - U2
+     - The rewind multiplies the frequency error left at the end of the
+       pull-in run by 256, so the second run starts 0.12 to 0.22 rad off at
+       28 dB, where a locked periodic training block used to start about
+       0.05 rad off.
+     - minor
+     - No change. The loop takes up that error within the first symbols of
+       the second run. With the model, every case decodes as well as before
+       or better (``drift`` 0 wrong bits against 8, ``noisy`` 1 against 25).
+     - the model's cases; the bench's decoding runs
+   * - U3
+     - "``first_iter`` or ``train`` high and ``pull_in`` low" reads two
+       ways, and ``first_iter`` is not stated for a training block, so
+       ``WINDOW_ERRORS`` can count a clamped training block twice.
+     - minor
+     - The front end specification names each run with ``pull_in`` low and
+       either ``first_iter`` or ``train`` high, and the system
+       specification states that ``first_iter`` is high for the whole
+       training block.
+     - the model's unit test of a clamped pull-in run; the front end unit
+       bench
+   * - U4
+     - The register map samples ITERATIONS "at block start", while the
+       Conflicts table uses the value of the take's cycle, about 61,000
+       cycles later.
+     - minor
+     - The ITERATIONS and TRAIN_PERIOD rows say that they are sampled in the
+       cycle in which the sequencer takes the block.
+     - the bench's ``train_period_*`` runs
+   * - U5
+     - A BIST start one cycle before a block becomes ready is accepted, and
+       the block, taken when the run ends, is decoded from zeroed samples,
+       sent and counted, and later data blocks use zero channel estimates
+       until the next training block. "Lost" does not say this.
+     - minor
+     - The Memory BIST section states that outcome. A training block
+       forced after a run would be a new function and is not made.
+     - none; the text only
+   * - U6
+     - The version ties' text speaks of tie-lows moving to tie-highs only,
+       and the locked bench expects IDCODE 0x07E51001, so a new version
+       number fails its ``tap`` run.
+     - minor
+     - The IDCODE keeps version 0, and the version ties are release 2.0's.
+     - the locked bench's ``tap`` run on the RTL and both netlists
