@@ -19,7 +19,9 @@ module tb_mbist;
   logic        test_mode;
   logic        mbist_run;
   logic        mbist_invert;
-  logic        seq_idle = 1'b1;
+  logic        seq_idle;
+  logic        seq_idle_level = 1'b1;
+  logic        block_ready;
   logic        func_hold;
   logic        bist_en;
   logic        done;
@@ -79,6 +81,7 @@ module tb_mbist;
     .run           (mbist_run),
     .invert        (mbist_invert),
     .seq_idle      (seq_idle),
+    .block_ready   (block_ready),
     .func_hold     (func_hold),
     .bist_en       (bist_en),
     .bist_samp_a0  (bist_samp_a0),
@@ -201,6 +204,40 @@ module tb_mbist;
     end
   end
 
+  // run bit as the core sees it, to place block_ready and seq_idle on the edge cycle
+  localparam int AT_NONE = 0;
+  localparam int AT_BEFORE = 1;
+  localparam int AT_EDGE = 2;
+  localparam int AT_AFTER = 3;
+  localparam int AT_ALL = 4;
+
+  logic [3:0] run_seen = '0;
+  logic       cycle_before;
+  logic       cycle_edge;
+  logic       cycle_after;
+  int         ready_at = AT_NONE;
+  int         busy_at = AT_NONE;
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      run_seen <= '0;
+    end else begin
+      run_seen <= {run_seen[2:0], mbist_run};
+    end
+  end
+
+  assign cycle_before = run_seen[0] && !run_seen[1];
+  assign cycle_edge = run_seen[1] && !run_seen[2];
+  assign cycle_after = run_seen[2] && !run_seen[3];
+
+  function automatic logic placed(input int at, input logic [2:0] cycles);
+    return (at == AT_ALL) || (at == AT_BEFORE && cycles[0]) || (at == AT_EDGE && cycles[1]) ||
+           (at == AT_AFTER && cycles[2]);
+  endfunction
+
+  assign block_ready = placed(ready_at, {cycle_after, cycle_edge, cycle_before});
+  assign seq_idle = seq_idle_level && !placed(busy_at, {cycle_after, cycle_edge, cycle_before});
+
   // run timeline in core clock edges
   int edge_count = 0;
   int starts = 0;
@@ -211,6 +248,9 @@ module tb_mbist;
   int t_en_fall;
   int t_hold_fall;
   int t_done_rise;
+  int t_edge;
+  int ready_cycles = 0;
+  int busy_cycles = 0;
   logic last_hold = 1'b0;
   logic last_en = 1'b0;
   logic last_done = 1'b0;
@@ -228,6 +268,9 @@ module tb_mbist;
     if (bist_en && !last_en) t_en_rise = edge_count;
     if (!bist_en && last_en) t_en_fall = edge_count;
     if (done && !last_done) t_done_rise = edge_count;
+    if (cycle_edge) t_edge = edge_count;
+    if (block_ready) ready_cycles++;
+    if (!seq_idle) busy_cycles++;
     if ((bist_pins != 12'd0) && !last_any && (t_first_req < 0)) t_first_req = edge_count;
     if (bist_pins != 12'd0) t_last_req = edge_count;
     last_hold = func_hold;
@@ -291,6 +334,38 @@ module tb_mbist;
     check(func_hold === 1'b0 && bist_en === 1'b0, $sformatf("%s: idle", what));
   endtask
 
+  // one run bit edge, with block_ready high or the sequencer busy in a single cycle next to it
+  task automatic placed_edge(input int ready, input int busy, input bit expect_start, input string what);
+    int starts_before;
+    int ready_before;
+    int busy_before;
+    set_run(1'b0, 1'b0);
+    repeat (8) @(posedge clk);
+    starts_before = starts;
+    ready_before = ready_cycles;
+    busy_before = busy_cycles;
+    ready_at = ready;
+    busy_at = busy;
+    set_run(1'b0, 1'b1);
+    repeat (10) @(posedge clk);
+    ready_at = AT_NONE;
+    busy_at = AT_NONE;
+    check(ready_cycles - ready_before == (ready != AT_NONE), $sformatf("%s: block_ready cycles", what));
+    check(busy_cycles - busy_before == (busy != AT_NONE), $sformatf("%s: busy cycles", what));
+    if (expect_start) begin
+      check(starts == starts_before + 1, $sformatf("%s: one start", what));
+      check(t_hold_rise - t_edge == 1, $sformatf("%s: func_hold rises %0d cycles after the edge cycle", what,
+                                                 t_hold_rise - t_edge));
+      wait_done();
+      check(t_hold_fall - t_hold_rise == RUN_CYCLES, $sformatf("%s: run length", what));
+      check(done === 1'b1 && fail === 11'd0, $sformatf("%s: pass", what));
+    end else begin
+      expect_no_start(what);
+      check(starts == starts_before, $sformatf("%s: no start from the edge", what));
+      if (func_hold === 1'b1) wait_done();
+    end
+  endtask
+
   task automatic pad_reset();
     #3;
     pad_rst_n = 1'b0;
@@ -306,6 +381,7 @@ module tb_mbist;
   initial begin
     logic [11:0] status;
     bit          zeros;
+    int          starts_lost;
 
     func_samp_a0 = SRAM_IDLE;
     func_samp_a1 = SRAM_IDLE;
@@ -394,11 +470,47 @@ module tb_mbist;
 
     // a rising edge while the sequencer is busy is lost
     set_run(1'b0, 1'b0);
-    seq_idle = 1'b0;
+    seq_idle_level = 1'b0;
     set_run(1'b0, 1'b1);
     expect_no_start("sequencer busy");
-    seq_idle = 1'b1;
+    seq_idle_level = 1'b1;
     expect_no_start("sequencer idle again");
+
+    // a take wins over a run bit edge in the same core cycle, and only in that cycle
+    placed_edge(AT_EDGE, AT_NONE, 1'b0, "block ready in the edge cycle");
+    placed_edge(AT_NONE, AT_NONE, 1'b1, "no block ready");
+    placed_edge(AT_BEFORE, AT_NONE, 1'b1, "block ready in the cycle before the edge");
+    placed_edge(AT_AFTER, AT_NONE, 1'b1, "block ready in the cycle after the edge");
+    placed_edge(AT_NONE, AT_EDGE, 1'b0, "sequencer busy in the edge cycle");
+    placed_edge(AT_NONE, AT_BEFORE, 1'b1, "sequencer busy in the cycle before the edge");
+    placed_edge(AT_NONE, AT_AFTER, 1'b1, "sequencer busy in the cycle after the edge");
+
+    // an edge lost to a ready block does not come back when the block is taken
+    set_run(1'b0, 1'b0);
+    @(posedge clk);
+    #1;
+    ready_at = AT_ALL;
+    starts_lost = starts;
+    set_run(1'b0, 1'b1);
+    repeat (20) @(posedge clk);
+    #1;
+    ready_at = AT_NONE;
+    expect_no_start("block ready over the edge");
+    check(starts == starts_lost, "block ready over the edge: no start from the edge");
+    if (func_hold === 1'b1) wait_done();
+
+    // a block ready during a run does not stop it
+    set_run(1'b0, 1'b0);
+    set_run(1'b0, 1'b1);
+    repeat (2000) @(posedge clk);
+    #1;
+    ready_at = AT_ALL;
+    repeat (2000) @(posedge clk);
+    #1;
+    ready_at = AT_NONE;
+    wait_done();
+    check(t_hold_fall - t_hold_rise == RUN_CYCLES, "run length with a block ready during the run");
+    check(fail === 11'd0 && done === 1'b1, "result with a block ready during the run");
 
     // edges while running change nothing
     set_run(1'b0, 1'b0);

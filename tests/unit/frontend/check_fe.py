@@ -28,6 +28,7 @@ def main(folder, log_path):
 
     events = {}
     takes, blocks, dones, writes, reach_log = [], [], [], {}, []
+    run_starts, run_reach = {}, {}
     frame_cycles = {}
     end_cycle = None
     failures = []
@@ -51,6 +52,10 @@ def main(folder, log_path):
             writes.setdefault(run, []).append((bank, addr, lane, data))
         elif kind == 'R':
             reach_log.append((int(part[1]), int(part[2])))
+        elif kind == 'S':
+            run_starts[int(part[1])] = int(part[2])
+        elif kind == 'Q':
+            run_reach[int(part[1])] = int(part[2])
         elif kind == 'END':
             end_cycle = int(part[1])
         elif kind in ('X', 'TIMEOUT'):
@@ -93,8 +98,12 @@ def main(folder, log_path):
     run_index = 0
     llr_chunk = 0
     window_errors = sum(e[3] for e in events.values())
+    error_cycles = sorted(c for c, e in events.items() if e[3])
+    start_cycles = sorted(run_starts.values())
     model_window_errors = 0
+    details = 0
     lock_report = []
+    pulled_in = False
     for b, ((take_cycle, sent), blk) in enumerate(zip(takes, blocks)):
         ring = [[(0, 0)] * 1024 for _ in range(4)]
         for k in range(sent):
@@ -102,13 +111,29 @@ def main(folder, log_path):
                 ring[h][k % 1024] = frame_list[k][h]
         while run_index < len(runs):
             code = runs[run_index]
-            train, first, last = (code >> 8) & 1, (code >> 4) & 1, code & 1
+            pull_in, train, first, last = (code >> 12) & 1, (code >> 8) & 1, (code >> 4) & 1, code & 1
             words = None
             if not train and not first:
                 words = llr[llr_chunk * 512:(llr_chunk + 1) * 512]
                 llr_chunk += 1
-            outputs, werr = fm.fe_run(ring, blk, state, train, first, last, words, pll_gains, doppler_gain)
+            outputs, werr = fm.fe_run(ring, blk, state, train, first, last, words, pll_gains, doppler_gain,
+                                      pull_in)
             model_window_errors += int(werr)
+
+            # window_error two cycles after start, fe_reach after each run
+            if run_index in run_starts:
+                begin = run_starts[run_index]
+                later = [c for c in start_cycles if c > begin]
+                finish = later[0] if later else end_cycle + 1
+                seen = [c - begin for c in error_cycles if begin <= c < finish]
+                if seen != ([2] if werr else []):
+                    failures.append('run %d: window_error at start + %s, model %s' % (
+                        run_index, seen, [2] if werr else []))
+            else:
+                failures.append('run %d: no start' % run_index)
+            if run_reach.get(run_index) != state['reach']:
+                failures.append('run %d: reach %s after the run, model %d' % (
+                    run_index, run_reach.get(run_index), state['reach']))
             got = {}
             for bank, addr, lane, data in writes.get(run_index, []):
                 q, half = addr >> 7, addr & 127
@@ -120,7 +145,8 @@ def main(folder, log_path):
                 for n in range(256):
                     if got.get((h, n)) != outputs[h][n]:
                         mismatches += 1
-                        if mismatches <= 5:
+                        details += 1
+                        if details <= 5:
                             failures.append('run %d h %d n %d: rtl %s model %s' % (run_index, h, n,
                                             got.get((h, n)), outputs[h][n]))
             if len(writes.get(run_index, [])) != 1024:
@@ -129,6 +155,9 @@ def main(folder, log_path):
                 failures.append('run %d: %d outputs differ' % (run_index, mismatches))
             if symbols is not None and last:
                 lock_report.append(lock_figures(b, outputs, symbols[b]))
+            if train and pulled_in and not werr:
+                lock_report.append(pulled_in_figures(b, outputs))
+            pulled_in = bool(pull_in)
             run_index += 1
             if last:
                 break
@@ -150,10 +179,22 @@ def main(folder, log_path):
         name, len(dones), 1024, min(cycles), max(cycles), window_errors,
         [h['rho'] for h in state['hyd']]))
     if failures:
-        for f in failures[:20]:
+        for f in failures[:40]:
             print('FAIL', f)
         sys.exit(1)
     print('PASS', name)
+
+
+def pulled_in_figures(block, outputs):
+    """The run after a pull-in starts in lock, so its first 64 outputs are within the loop's jitter."""
+    errors = []
+    for h in range(4):
+        for n in range(64):
+            y = complex(*outputs[h][n])
+            errors.append(np.angle(y * np.exp(-1j * math.pi * n * n / 256)))
+    rms = float(np.sqrt(np.mean(np.square(errors))))
+    verdict = 'ok' if rms < 0.25 else 'FAIL'
+    return 'block %d: phase error rms %.3f rad over the first quarter after the pull-in: %s' % (block, rms, verdict)
 
 
 def lock_figures(block, outputs, symbols):

@@ -207,8 +207,11 @@ def new_state():
     return dict(hyd=[dict(A_int=0, A_frac=0, theta=0, omega=0, rho=0) for _ in range(4)], reach=0)
 
 
-def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains, doppler_gain):
-    """ring[h][r] = (re, im). Returns (outputs[h][n] = (re, im), window_error). Updates state on last_iter."""
+def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains, doppler_gain, pull_in=False):
+    """ring[h][r] = (re, im). Returns (outputs[h][n] = (re, im), window_error).
+
+    The start state takes the end state on last_iter and the rewound phase on pull_in.
+    """
     kp_shift = pll_gains & 15
     ki_shift = (pll_gains >> 4) & 15
     gain = signed(doppler_gain, 16)
@@ -257,7 +260,7 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
             p += (1 << 22) + 2 * s['rho']
         outputs.append(rows)
         ends.append((p, theta, omega))
-    window_error = bool(clamped and (train or first_iter))
+    window_error = bool(clamped and (train or first_iter) and not pull_in)
     if last_iter:
         best = None
         for h in range(4):
@@ -271,4 +274,10 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
             offset = ((p + 510 * s['rho']) >> FRACTION) + 512
             best = offset if best is None else max(best, offset)
         state['reach'] = (start + best) % 1024
+    elif pull_in:
+        for h in range(4):
+            _, theta, omega = ends[h]
+            s = state['hyd'][h]
+            s['theta'] = (theta - 256 * omega) % (1 << 20)
+            s['omega'] = omega
     return outputs, window_error

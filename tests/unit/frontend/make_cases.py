@@ -1,4 +1,4 @@
-"""Writes the front end unit cases into tests/cases/frontend_unit."""
+"""Writes the front end unit cases into tests/cases/frontend_unit, or into the folder given."""
 
 import math
 import os
@@ -9,7 +9,7 @@ import numpy as np
 import frontend_model as fm
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-CASES = os.path.join(HERE, '..', '..', 'cases', 'frontend_unit')
+CASES = sys.argv[1] if len(sys.argv) > 1 else os.path.join(HERE, '..', '..', 'cases', 'frontend_unit')
 
 
 def raised_cosine(t, beta=0.35):
@@ -103,8 +103,9 @@ def write_case(name, hyd, syncs, gaps, runs, llr_chunks, params, info, symbols=N
             sync = 1 if j in syncs else 0
             f.write('%03x%01x%024x\n' % (gaps[j], sync, data))
     with open(os.path.join(folder, 'runs.mem'), 'w') as f:
-        for train, first, last in runs:
-            f.write('%d%d%d\n' % (train, first, last))
+        for run in runs:
+            pull_in, train, first, last = run if len(run) == 4 else (0,) + tuple(run)
+            f.write('%03x\n' % ((pull_in << 12) | (train << 8) | (first << 4) | last))
     with open(os.path.join(folder, 'llr.mem'), 'w') as f:
         for chunk in llr_chunks:
             for word in chunk:
@@ -169,6 +170,28 @@ def drift_case():
     params = dict(pll_gains=0x0052, doppler_gain=0, sync_tolerance=15)
     info = dict(blocks=5, seed=11, syncs=' '.join(map(str, syncs)))
     write_case('drift', hyd, syncs, gaps, runs, [], params, info)
+
+
+def pullin_case():
+    """Training blocks with a pull-in run: unlinked, linked, and linked with a clamped window."""
+    rng = np.random.default_rng(13)
+    alpha = 0.999
+    f_c = 1.0e6
+    f_offset = f_c * (alpha - 1) / 960e3
+    blocks = [chu_symbols(), qpsk_block(rng)[0], chu_symbols(), chu_symbols(), qpsk_block(rng)[0]]
+    hyd, syncs = synthesize(blocks, alpha, f_offset, gains=[1.0, 0.9, 1.1, 0.85],
+                            phases=[3.0, -2.9, 1.2, 0.1], amplitude=560, snr_db=28, preroll=40,
+                            tail=514, rng=rng, sync_shift=[0, 0, 8, 22, 22])
+    total = len(hyd[0][0])
+    gaps = [int(rng.integers(119, 122)) for _ in range(total)]
+    gaps[0] = 20
+    pull_in, second, data = (1, 1, 1, 0), (0, 1, 1, 1), (0, 0, 1, 1)
+    runs = [pull_in, second, data, pull_in, second, pull_in, second, data]
+    gain = round(-(2 ** 14) * 480e3 / f_c)
+    params = dict(pll_gains=0x0052, doppler_gain=gain, sync_tolerance=15)
+    info = dict(blocks=5, alpha=alpha, f_offset=f_offset, seed=13, snr_db=28, doppler_gain=gain,
+                syncs=' '.join(map(str, syncs)))
+    write_case('pullin', hyd, syncs, gaps, runs, [], params, info)
 
 
 class Steps:
@@ -260,6 +283,7 @@ def adc_case():
 if __name__ == '__main__':
     doppler_case()
     drift_case()
+    pullin_case()
     samp_case()
     adc_case()
     print('cases written to', os.path.normpath(CASES))

@@ -1,9 +1,10 @@
 #!/bin/sh
-# builds and runs the front end unit benches; BUILD sets the build folder
+# builds and runs the front end unit benches; BUILD sets the build folder, CASES the case folder
 set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-/tmp/teq_frontend_unit}
+CASES=${CASES:-tests/cases/frontend_unit}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS="rtl/clk_gate.sv tests/netlist/sequential_cells.v"
 MODELS="$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -25,11 +26,11 @@ build tb_samp_top $CELLS rtl/teq_pkg.sv rtl/mem_sp.sv rtl/samp_top.sv $MODELS te
 build tb_fe_top $CELLS rtl/teq_pkg.sv rtl/clk_sync.sv rtl/mem_sp.sv rtl/mem_dp.sv rtl/samp_top.sv rtl/fe_*.sv $MODELS \
   tests/unit/frontend/tb_fe_top.sv
 
-python3 tests/unit/frontend/make_cases.py
+python3 tests/unit/frontend/make_cases.py "$CASES"
 python3 tests/unit/frontend/check_adc.py "$BUILD"
-"$BUILD/obj_tb_samp_top/tb_samp_top" +case=tests/cases/frontend_unit/samp +log="$BUILD/samp.log" > /dev/null
+"$BUILD/obj_tb_samp_top/tb_samp_top" +case="$CASES/samp" +log="$BUILD/samp.log" > /dev/null
 python3 tests/unit/frontend/check_samp.py "$BUILD/samp.log"
-for case in doppler drift; do
-  "$BUILD/obj_tb_fe_top/tb_fe_top" +case=tests/cases/frontend_unit/$case +log="$BUILD/fe_$case.log" > /dev/null
-  python3 tests/unit/frontend/check_fe.py tests/cases/frontend_unit/$case "$BUILD/fe_$case.log"
+for case in doppler drift pullin; do
+  "$BUILD/obj_tb_fe_top/tb_fe_top" +case="$CASES/$case" +log="$BUILD/fe_$case.log" > /dev/null
+  python3 tests/unit/frontend/check_fe.py "$CASES/$case" "$BUILD/fe_$case.log"
 done

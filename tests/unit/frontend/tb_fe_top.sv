@@ -10,7 +10,7 @@ module tb_fe_top;
   always #4.340 clk = !clk;
 
   logic [111:0] frames [MAX_FRAMES];
-  logic [11:0]  runs [MAX_RUNS];
+  logic [15:0]  runs [MAX_RUNS];
   logic [15:0]  llr_words [MAX_LLR];
   logic [31:0]  params [5];
   string        folder;
@@ -43,6 +43,7 @@ module tb_fe_top;
   logic        start = 1'b0;
   logic        done;
   logic        train = 1'b0;
+  logic        pull_in = 1'b0;
   logic        first_iter = 1'b0;
   logic        last_iter = 1'b0;
   sram_req_t   spec0_req;
@@ -101,6 +102,7 @@ module tb_fe_top;
     .start         (start),
     .done          (done),
     .train         (train),
+    .pull_in       (pull_in),
     .first_iter    (first_iter),
     .last_iter     (last_iter),
     .spec0_req     (spec0_req),
@@ -230,9 +232,16 @@ module tb_fe_top;
     end
   end
 
-  // output writes
   int run_index = 0;
 
+  // run starts
+  always @(posedge clk) begin
+    if (start) begin
+      $fdisplay(log_file, "S %0d %0d", run_index, cycle);
+    end
+  end
+
+  // output writes
   always @(posedge clk) begin
     if (spec0_req.men && spec0_req.wen) begin
       $fdisplay(log_file, "W %0d 0 %0d %0d %06x", run_index, spec0_req.addr, spec0_req.bm[24], spec0_req.bm[24] ? spec0_req.din[47:24] : spec0_req.din[23:0]);
@@ -291,6 +300,7 @@ module tb_fe_top;
       block_take <= 1'b0;
       $fdisplay(log_file, "B %0d %0d %0d %0d", blk_start, blk_linked, blk_last, blk_history);
       forever begin
+        pull_in <= runs[run_index][12];
         train <= runs[run_index][8];
         first_iter <= runs[run_index][4];
         last_iter <= runs[run_index][0];
@@ -306,6 +316,7 @@ module tb_fe_top;
         $fdisplay(log_file, "D %0d %0d %0d", run_index, cycle - begin_cycle, llr_chunk);
         run_index++;
         repeat (4) @(negedge clk);
+        $fdisplay(log_file, "Q %0d %0d", run_index - 1, fe_reach);
         if (runs[run_index - 1][0] == 1'b1) begin
           break;
         end
