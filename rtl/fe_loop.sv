@@ -5,6 +5,7 @@ module fe_loop
   input  logic               rst_n,
   input  logic               load,
   input  logic               store,
+  input  logic               pull_end,
   input  logic               rewind,
   input  logic [3:0]         kp_shift,
   input  logic [3:0]         ki_shift,
@@ -151,19 +152,14 @@ module fe_loop
       end
     end else if (load) begin
       for (int h = 0; h < 4; h++) begin
-        theta_q[h] <= theta_start_q[h];
+        // a training block's second run starts a block back from the pulled-in phase
+        theta_q[h] <= rewind ? theta_start_q[h] - {omega_start_q[h][11:0], 8'd0} : theta_start_q[h];
         omega_q[h] <= omega_start_q[h];
         error_q[h] <= 17'sd0;
       end
-    end else if (store) begin
+    end else if (pull_end || (store && !train)) begin
       for (int h = 0; h < 4; h++) begin
         theta_start_q[h] <= theta_q[h];
-        omega_start_q[h] <= omega_q[h];
-      end
-    end else if (rewind) begin
-      // back over the block at the locked frequency, so that the next run starts at output 0 in lock
-      for (int h = 0; h < 4; h++) begin
-        theta_start_q[h] <= theta_q[h] - {omega_q[h][11:0], 8'd0};
         omega_start_q[h] <= omega_q[h];
       end
     end else begin
@@ -177,7 +173,8 @@ module fe_loop
     end
   end
 
-  assign end_omega = omega_q[end_h];
+  // the pulled-in state of a training block also starts the next block
+  assign end_omega = train ? omega_start_q[end_h] : omega_q[end_h];
 
   // decision: training symbol from n squared, or the decoder's signs
   assign chu_index = 9'(in_n * in_n);

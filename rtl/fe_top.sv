@@ -46,7 +46,7 @@ module fe_top
   run_state_t state_q;
   logic [2:0] drain_q;
   logic       rate_start_q;
-  logic       rewind_q;
+  logic       pull_end_q;
 
   // context and register values sampled at start
   logic               train_q;
@@ -138,7 +138,7 @@ module fe_top
       state_q <= STATE_IDLE;
       drain_q <= 3'd0;
       rate_start_q <= 1'b0;
-      rewind_q <= 1'b0;
+      pull_end_q <= 1'b0;
       done <= 1'b0;
       window_error <= 1'b0;
       train_q <= 1'b0;
@@ -151,7 +151,7 @@ module fe_top
       done <= 1'b0;
       window_error <= 1'b0;
       rate_start_q <= 1'b0;
-      rewind_q <= 1'b0;
+      pull_end_q <= 1'b0;
       case (state_q)
         STATE_IDLE: begin
           if (start) begin
@@ -181,7 +181,7 @@ module fe_top
               rate_start_q <= 1'b1;
               state_q <= STATE_RATE;
             end else begin
-              rewind_q <= pull_in_q;
+              pull_end_q <= pull_in_q;
               done <= 1'b1;
               state_q <= STATE_IDLE;
             end
@@ -421,7 +421,8 @@ module fe_top
     .rst_n      (rst_n),
     .load       (load),
     .store      (rate_start_q),
-    .rewind     (rewind_q),
+    .pull_end   (pull_end_q),
+    .rewind     (train_q && !pull_in_q),
     .kp_shift   (kp_shift_q),
     .ki_shift   (ki_shift_q),
     .train      (train_q),

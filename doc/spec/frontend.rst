@@ -583,7 +583,8 @@ End of block
 ~~~~~~~~~~~~
 
 At the end of a run with ``last_iter`` high, the start state of each
-hydrophone takes the state for output 256:
+hydrophone takes the state for output 256 (in a training block with the
+first run's phase and frequency, see `Training runs`_):
 
 .. code-block:: text
 
@@ -617,18 +618,24 @@ A training block gets two runs against the training symbols, the first with
 so a loop that starts near pi from the carrier phase takes up to about 90
 symbols to lock, and outputs taken during that transient would carry it into
 the channel estimates. The first run therefore only pulls the loop in. At its
-end the phase and frequency of each hydrophone's start state take
+end ``theta_h`` and ``omega_h`` of each hydrophone's start state take
+``theta_h(256)`` and ``omega_h(256)``, and ``A_h`` and ``rho_h`` keep their
+values. The second run starts from the phase set back over the block:
 
 .. code-block:: text
 
-   theta_h = (theta_h(256) - 256 omega_h(256)) mod 2^20
-   omega_h = omega_h(256)
+   theta_h(0) = (theta_h - 256 omega_h) mod 2^20
+   omega_h(0) = omega_h
 
-and ``A_h`` and ``rho_h`` keep their values. ``256 omega_h(256)`` is the
-phase that the locked loop advances over the block, so the second run starts
-at output 0 with about the phase and frequency of the locked loop. The second
-run's outputs replace the first run's in the spec pair and go to the
-combiner's training pass, and its end state starts the next block.
+``256 omega_h`` is the phase that the locked loop advances over the block,
+so the second run starts at output 0 with about the phase and frequency of
+the locked loop. Its outputs replace the first run's in the spec pair and go
+to the combiner's training pass. At its end ``A_h``, ``rho_h`` and
+``fe_reach`` are updated as in `End of block`_, with the first run's
+``omega_h(256)`` in place of the second run's, and ``theta_h`` and
+``omega_h`` keep the first run's values. The next block therefore starts
+from the state that the first run reached, as it would after a single run
+from the same start.
 
 Ring reads
 ~~~~~~~~~~
@@ -673,7 +680,7 @@ for the hydrophone's next output, which reaches the update stage in cycle
 c + 9 at the earliest. ``done`` is high in the cycle after the last write.
 With ``last_iter`` high, the end-of-block state is computed after the last
 write, one hydrophone after the other, and ``done`` follows 37 cycles
-later. A pull-in run ends as a run without ``last_iter``, and its start state
+later. A pull-in run ends as a run without ``last_iter``, and its end state
 is written at the closing edge of the cycle in which ``done`` is high.
 ``window_error`` and ``done`` are registered pulses, and the clock must run
 for one cycle after ``done``. Every memory request is ``SRAM_IDLE`` while the
