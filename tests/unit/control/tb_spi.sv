@@ -160,11 +160,14 @@ module tb_spi;
     rst_n = 1'b1;
   endtask
 
-  // counter reference model, fed only from ports
+  // Counter reference model, fed only from ports. clear_counters follows the edge that applies CLEAR, so
+  // the model keeps the event of the cycle before it as well.
   int model_overruns = 0;
+  logic overrun_before = 1'b0;
   always @(posedge clk) begin
+    overrun_before <= ev_overrun;
     if (clear_counters) begin
-      model_overruns <= ev_overrun ? 1 : 0;
+      model_overruns <= int'(overrun_before) + int'(ev_overrun);
     end else if (ev_overrun && (model_overruns < 65535)) begin
       model_overruns <= model_overruns + 1;
     end
@@ -245,7 +248,7 @@ module tb_spi;
     expect_reg(7'h10, 16'h0002, "status channel valid");
     expect_reg(7'h14, 16'h0009, "last iterations");
 
-    // events count, clear wins over an event in the same cycle
+    // events count, and a clear keeps an event in its own cycle
     for (int n = 0; n < 37; n++) begin
       @(posedge clk);
       #1;
