@@ -488,9 +488,12 @@ fix.
        0.05 rad off.
      - minor
      - No change. The loop takes up that error within the first symbols of
-       the second run. With the model, every case decodes as well as before
-       or better (``drift`` 0 wrong bits against 8, ``noisy`` 1 against 25).
-     - the model's cases; the bench's decoding runs
+       the second run, and the next block starts from the first run's state.
+       With the model, the phase and schedule cases decode with 0 wrong
+       bits, ``noisy`` with 1 against 25 before, and ``drift`` with 15
+       against 8, all 15 in its last block, which the bounded wait ends
+       with the taps beyond its last sample read as zero.
+     - the model's cases; the extra bench's decoding runs
    * - U3
      - "``first_iter`` or ``train`` high and ``pull_in`` low" reads two
        ways, and ``first_iter`` is not stated for a training block, so

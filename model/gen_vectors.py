@@ -2,6 +2,7 @@
 import argparse
 import os
 import sys
+import tempfile
 
 import numpy as np
 
@@ -44,6 +45,14 @@ CASES = {
     "train_period_overdue": dict(seed=10, data_blocks=4, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15,
                                  rms=800.0, iterations=3, spi_writes=[(3, TRAIN_PERIOD, 2)]),
 }
+
+# folders with release 1.1's vectors, which the generator only compares
+LOCKED = ("workload", "saturated", "backtoback", "drift", "noisy", "overiterate")
+STREAM_FILES = ("adc.mem", "regs.mem")
+
+# the drift and noisy streams with this chain's decisions
+CASES["drift_2_2"] = dict(CASES["drift"])
+CASES["noisy_2_2"] = dict(CASES["noisy"])
 
 
 def schedule(data_blocks, train_period, writes=()):
@@ -164,12 +173,17 @@ def dump(path, model):
     np.savez_compressed(path, **arrays)
 
 
+def locked_folder(directory):
+    path = os.path.realpath(directory)
+    return any(path == os.path.realpath(os.path.join(CASES_DIR, name)) for name in LOCKED)
+
+
 def write_case(name, settings, directory, dump_directory=None):
+    if locked_folder(directory):
+        raise ValueError(f"{directory} holds locked vectors")
     result = build(settings)
     model, decoded, counters = decode(result)
     errors = int(np.sum(decoded != result["info"]))
-    if errors:
-        print(f"{name}: model decodes {errors} bits unlike the transmitted ones", file=sys.stderr)
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "adc.mem"), "w") as handle:
         handle.write("".join(f"{w:04x}\n" for w in adc_words(result["re"], result["im"], result["syncs"])))
@@ -224,14 +238,49 @@ def write_case(name, settings, directory, dump_directory=None):
     return errors
 
 
+def sent_bit_errors(out_path, info):
+    with open(out_path) as handle:
+        received = [int(line, 16) for line in handle if line.strip()]
+    return sum(bin(a ^ b).count("1") for a, b in zip(received, nibbles(info)))
+
+
+def check_locked(name, dump_directory=None):
+    # a locked folder must keep the generator's stream and registers, while its decisions may differ
+    folder = os.path.join(CASES_DIR, name)
+    with tempfile.TemporaryDirectory() as scratch:
+        errors = write_case(name, CASES[name], scratch, dump_directory)
+        differing = []
+        for file in STREAM_FILES + ("out.mem",):
+            with open(os.path.join(scratch, file)) as fresh, open(os.path.join(folder, file)) as locked:
+                if fresh.read() != locked.read():
+                    differing.append(file)
+    streams = [file for file in differing if file in STREAM_FILES]
+    if streams:
+        print(f"{name}: locked stream differs from the generator's ({', '.join(streams)})", file=sys.stderr)
+    elif "out.mem" in differing:
+        locked_errors = sent_bit_errors(os.path.join(folder, "out.mem"), build(CASES[name])["info"])
+        print(f"{name}: locked, {locked_errors} bits unlike the transmitted ones where the model has {errors}")
+    else:
+        print(f"{name}: locked, decisions equal to the model's")
+    return not streams
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", action="append", choices=sorted(CASES))
     parser.add_argument("--out", default=CASES_DIR)
     parser.add_argument("--dump", help="folder for the model's intermediate values (npz)")
     arguments = parser.parse_args()
+    good = True
     for name in arguments.case or sorted(CASES):
-        write_case(name, CASES[name], os.path.join(arguments.out, name), arguments.dump)
+        directory = os.path.join(arguments.out, name)
+        if locked_folder(directory):
+            good &= check_locked(name, arguments.dump)
+        else:
+            errors = write_case(name, CASES[name], directory, arguments.dump)
+            if errors:
+                print(f"{name}: model decodes {errors} bits unlike the transmitted ones")
+    sys.exit(0 if good else 1)
 
 
 if __name__ == "__main__":

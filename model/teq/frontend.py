@@ -99,7 +99,7 @@ def signed_offset(start_position, block_start):
 def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_iter, decoder_llr=None, pull_in=False):
     # tap(h, offset) returns the 12-bit (re, im) sample of hydrophone h at an offset from the block start,
     # already zero above blk_last and below -blk_history
-    assert not (pull_in and (last_iter or not train))
+    assert pull_in == (train and not last_iter)
     kp, ki = gain_functions(pll_gains)
     gain = doppler_gain - (1 << 16) if doppler_gain & 0x8000 else doppler_gain
     if not train and not first_iter:
@@ -117,6 +117,9 @@ def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_ite
             position = 0
         theta = state.theta
         omega = state.omega
+        if train and not pull_in:
+            # the second training run starts a block back from the pulled-in phase
+            theta = (theta - 256 * omega) & PHASE_MASK
         step = 2 * ONE + 2 * state.rho
         error = 0
         for n in range(256):
@@ -142,6 +145,10 @@ def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_ite
             omega = new_omega
             error = y_im * d_re - y_re * d_im
             position += step
+        if train and last_iter:
+            # a training block hands on the phase and frequency of its pull-in run
+            theta = state.theta
+            omega = state.omega
         if last_iter:
             end = StartState()
             end.position = ((((position >> FRACTION) + block["start"]) % 1024) << FRACTION) | (position & (ONE - 1))
@@ -152,9 +159,8 @@ def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_ite
             last = ((position + 510 * ONE + 510 * end.rho) >> FRACTION) + 2
             reach = last if reach is None else max(reach, last)
         elif pull_in:
-            # rewind the phase by the advance of the locked loop over the block
             end = state.copy()
-            end.theta = (theta - 256 * omega) & PHASE_MASK
+            end.theta = theta
             end.omega = omega
             end_states.append(end)
     result = dict(outputs=outputs, window_error=clamped and (first_iter or train) and not pull_in)

@@ -150,11 +150,14 @@ class Receiver:
     def training(self, block):
         pull_in = self._front_end(block, True, True, False, pull_in=True)
         pulled_in = [(state.theta, state.omega) for state in self.states]
+        # the second run starts a block back from the pulled-in phase and keeps it for the next block
         result = self._front_end(block, True, True, True)
+        next_state = [(state.position, state.theta, state.omega, state.rho) for state in self.states]
         spectra, exponents = _spectra(result["outputs"])
         self.estimates, self.power, self.chest_exponent = combiner.training_pass(spectra, exponents)
         return dict(window_error=result["window_error"], exponents=exponents,
                     pull_in=pull_in["outputs"], pulled_in=np.array(pulled_in), front_end=result["outputs"],
+                    next_state=np.array(next_state), reach=self.reach,
                     spectra=np.array(spectra), chest=np.array(self.estimates), power=self.power,
                     chest_exponent=self.chest_exponent)
 

@@ -39,14 +39,60 @@ def test_adc_word_format():
     assert np.all(words[1:8 * 512] < 0x1000)
 
 
-@pytest.mark.parametrize("name", ["saturated", "phase_near_pi", "train_period_overdue"])
-def test_committed_case_matches_generator(name):
-    case = os.path.join(os.path.dirname(MODEL), "tests", "cases", name)
+def generated(name):
     with tempfile.TemporaryDirectory() as folder:
-        assert gen_vectors.write_case(name, gen_vectors.CASES[name], folder) == 0
+        gen_vectors.write_case(name, gen_vectors.CASES[name], folder)
+        files = {}
         for file in ("adc.mem", "out.mem", "regs.mem", "info.txt"):
-            with open(os.path.join(folder, file)) as fresh, open(os.path.join(case, file)) as committed:
-                assert fresh.read() == committed.read(), file
+            with open(os.path.join(folder, file)) as handle:
+                files[file] = handle.read()
+    return files
+
+
+def committed(name):
+    files = {}
+    for file in ("adc.mem", "out.mem", "regs.mem", "info.txt"):
+        with open(os.path.join(gen_vectors.CASES_DIR, name, file)) as handle:
+            files[file] = handle.read()
+    return files
+
+
+@pytest.mark.parametrize("name", ["phase_near_pi", "train_period_overdue", "drift_2_2", "noisy_2_2"])
+def test_committed_case_matches_generator(name):
+    assert generated(name) == committed(name)
+
+
+@pytest.mark.parametrize("name", gen_vectors.LOCKED)
+def test_locked_case_keeps_its_stream(name):
+    # release 1.1's decisions for drift and noisy are not this chain's, which drift_2_2 and noisy_2_2 hold
+    fresh, locked = generated(name), committed(name)
+    for file in gen_vectors.STREAM_FILES:
+        assert fresh[file] == locked[file], file
+    if name in ("drift", "noisy"):
+        twin = committed(name + "_2_2")
+        for file in gen_vectors.STREAM_FILES:
+            assert twin[file] == locked[file], file
+    else:
+        assert fresh == locked
+
+
+def test_generator_leaves_locked_folders_alone():
+    for name in gen_vectors.LOCKED:
+        with pytest.raises(ValueError):
+            gen_vectors.write_case(name, gen_vectors.CASES[name], os.path.join(gen_vectors.CASES_DIR, name))
+
+
+def test_training_block_hands_on_the_pull_in_state():
+    settings = dict(gen_vectors.CASES["backtoback"], data_blocks=1)
+    result = gen_vectors.build(settings)
+    model, decoded, counters = gen_vectors.decode(result)
+    training = model.log[0]["training"]
+    theta, omega = training["pulled_in"].T
+    assert np.array_equal(training["next_state"][:, 1], theta) and np.array_equal(training["next_state"][:, 2], omega)
+    gain = gen_vectors.doppler_gain()
+    assert np.array_equal(training["next_state"][:, 3], np.clip((omega * gain) >> 13, -(1 << 14), (1 << 14) - 1))
+    assert np.any(training["next_state"][:, 3] != 0)
+    assert np.array_equal(decoded, result["info"])
 
 
 def sync_stream(offsets, tail=40):

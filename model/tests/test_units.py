@@ -86,22 +86,38 @@ def chu_tap(amplitude, angle):
     return tap
 
 
-def test_pull_in_rewinds_the_phase():
+def test_training_runs_hand_on_the_pull_in_state():
+    # linked block with a fraction in the start position and a rate, so that every part of the state moves
     tap = chu_tap(560, 1.0)
-    block = dict(start=0, linked=False)
+    block = dict(start=1000, linked=True)
     state = frontend.StartState()
-    state.position = 37 << frontend.FRACTION
+    state.position = (1003 << frontend.FRACTION) | 0x12345
     state.theta = 0x40000
     state.omega = -20
     state.rho = 3
     pull_in = frontend.run(tap, block, [state], 0x0052, 0xE148, True, True, False, pull_in=True)
-    full = frontend.run(tap, block, [state], 0x0052, 0xE148, True, True, True)
-    assert np.array_equal(pull_in["outputs"], full["outputs"])
     assert "reach" not in pull_in
-    start, end = pull_in["states"][0], full["states"][0]
-    assert start.theta == (end.theta - 256 * end.omega) % (1 << 20)
-    assert start.omega == end.omega
-    assert start.position == state.position and start.rho == state.rho
+    pulled = pull_in["states"][0]
+    assert pulled.position == state.position and pulled.rho == state.rho
+    assert (pulled.theta, pulled.omega) != (state.theta, state.omega)
+
+    # the second run's outputs are those of a run from the pulled-in phase set back by 256 omega
+    second = frontend.run(tap, block, [pulled], 0x0052, 0xE148, True, True, True)
+    rewound = pulled.copy()
+    rewound.theta = (pulled.theta - 256 * pulled.omega) % (1 << 20)
+    replay = frontend.run(tap, block, [rewound], 0x0052, 0xE148, True, True, False, pull_in=True)
+    assert np.array_equal(second["outputs"], replay["outputs"])
+    assert not np.array_equal(second["outputs"], pull_in["outputs"])
+
+    # the next block starts where a single run from the same start ends, which is where the pull-in run ends
+    end = second["states"][0]
+    one = 1 << frontend.FRACTION
+    position = (3 << frontend.FRACTION) + 0x12345 + 256 * (2 * one + 2 * state.rho)
+    assert end.position == ((((position >> frontend.FRACTION) + 1000) % 1024) << frontend.FRACTION) | (position & (one - 1))
+    assert (end.theta, end.omega) == (pulled.theta, pulled.omega)
+    assert end.rho == max(-(1 << 14), min((1 << 14) - 1, (pulled.omega * (0xE148 - (1 << 16))) >> 13))
+    assert end.rho != state.rho
+    assert second["reach"] == (1000 + ((position + 510 * one + 510 * end.rho) >> frontend.FRACTION) + 2) % 1024
 
 
 def test_pull_in_gives_no_window_error():
@@ -127,6 +143,7 @@ def test_pull_in_locks_near_pi():
             errors.append(np.abs(np.angle(y / symbols)))
         assert errors[0][0] > 2.5 and errors[0][:32].min() > 1.0
         assert errors[1].max() < 0.2
+        assert second["states"][0].theta == pull_in["states"][0].theta
 
 
 def test_mapper_and_demapper_bit_order():

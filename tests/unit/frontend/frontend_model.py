@@ -210,7 +210,8 @@ def new_state():
 def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains, doppler_gain, pull_in=False):
     """ring[h][r] = (re, im). Returns (outputs[h][n] = (re, im), window_error).
 
-    The start state takes the end state on last_iter and the rewound phase on pull_in.
+    The start state takes the end state on last_iter and the end phase and frequency on pull_in. A training run
+    with pull_in low starts 256 omega back from the stored phase and keeps the stored phase and frequency.
     """
     kp_shift = pll_gains & 15
     ki_shift = (pll_gains >> 4) & 15
@@ -230,6 +231,8 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
         else:
             p = 0
         theta, omega, error = s['theta'], s['omega'], 0
+        if train and not pull_in:
+            theta = (theta - 256 * omega) % (1 << 20)
         rows = []
         for n in range(256):
             i = p >> FRACTION
@@ -259,6 +262,8 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
             error = y_im * d[0] - y_re * d[1]
             p += (1 << 22) + 2 * s['rho']
         outputs.append(rows)
+        if train and not pull_in:
+            theta, omega = s['theta'], s['omega']
         ends.append((p, theta, omega))
     window_error = bool(clamped and (train or first_iter) and not pull_in)
     if last_iter:
@@ -278,6 +283,6 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
         for h in range(4):
             _, theta, omega = ends[h]
             s = state['hyd'][h]
-            s['theta'] = (theta - 256 * omega) % (1 << 20)
+            s['theta'] = theta
             s['omega'] = omega
     return outputs, window_error

@@ -122,7 +122,7 @@ def write_case(name, hyd, syncs, gaps, runs, llr_chunks, params, info, symbols=N
 
 
 def doppler_case():
-    """Training block and three data blocks, 1.5 m/s opening range, 1 MHz carrier, ADC stops at the end."""
+    """Training block with a pull-in run, three data blocks, 1.5 m/s opening range, 1 MHz carrier, ADC stops at the end."""
     rng = np.random.default_rng(7)
     alpha = 0.999
     f_c = 1.0e6
@@ -139,7 +139,7 @@ def doppler_case():
     total = len(hyd[0][0])
     gaps = [int(rng.integers(119, 122)) for _ in range(total)]
     gaps[0] = 20
-    runs = [(1, 1, 1)]
+    runs = [(1, 1, 1, 0), (0, 1, 1, 1)]
     llr = []
     for b in bits:
         runs += [(0, 1, 0), (0, 0, 1)]
