@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_FILES="$(abspath $(RTL_FILES))" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan globalplace place cts route final signoff handoff prove ci clean
+.PHONY: all synth floorplan globalplace place cts route final signoff handoff prove extra-bench ci clean
 
 all: place
 
@@ -116,6 +116,7 @@ status=0; \
 (cd $(1) && python3 scripts/scan_sim.py $(abspath $(3)) --work $(abspath $(5))/scan) > $(5)/scan.log 2>&1 & scan=$$!; \
 (cd $(1) && python3 scripts/mbist_sim.py $(abspath $(3)) --work $(abspath $(5))/mbist) > $(5)/mbist.log 2>&1 & mbist=$$!; \
 (cd $(1) && python3 scripts/reset_xsim.py $(abspath $(3)) --work $(abspath $(5))/reset) > $(5)/reset.log 2>&1 & reset=$$!; \
+(cd $(1) && python3 tb/run_extra.py --work $(abspath $(5))/extra_bench --jobs 2) > $(5)/extra_bench.log 2>&1 & extra=$$!; \
 (cd $(1) && python3 scripts/power_checks.py --netlist $(abspath $(7)) --work $(abspath $(5))/power_synth --jobs 2) \
   > $(5)/power_synth.log 2>&1 & power_synth=$$!; \
 (cd $(1) && python3 scripts/power_checks.py --netlist $(abspath $(3))/results/6_final.v --work $(abspath $(5))/power_final --jobs 2) \
@@ -126,6 +127,7 @@ wait $$tm2 || status=1; cat $(5)/tm2.log; \
 wait $$scan || status=1; cat $(5)/scan.log; \
 wait $$mbist || status=1; cat $(5)/mbist.log; \
 wait $$reset || status=1; cat $(5)/reset.log; \
+wait $$extra || status=1; cat $(5)/extra_bench.log; \
 wait $$power_synth || status=1; cat $(5)/power_synth.log; \
 wait $$power_final || status=1; cat $(5)/power_final.log; \
 exit $$status
@@ -153,12 +155,19 @@ prove:
 	grep -q '^FAIL' $(FORMAL)/broken/status
 	test -s $(FORMAL)/broken/engine_0/trace.vcd
 
-# every landing: bench, coverage and mutants, the power-change checks on the RTL and the sample unit's
-# proof, beside the flow through global placement with its gate, then early sign-off and floorplan targets
+# The extra bench (tb/extra_bench.toml) holds the runs that the locked bench cannot carry. The sign-off
+# command runs it for coverage and mutants only, so it also runs here on the RTL.
+extra-bench:
+	python3 tb/run_extra.py --work build/extra_bench --jobs 4
+
+# every landing: bench, coverage and mutants, the extra bench, the power-change checks on the RTL and the
+# sample unit's proof, beside the flow through global placement with its gate, then early sign-off and
+# floorplan targets
 ci:
 	rm -rf build/ci build/ci_bench.log
 	status=0; \
 	( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci && \
+	  $(MAKE) --no-print-directory extra-bench && \
 	  python3 scripts/power_checks.py --rtl --work build/power/rtl && \
 	  $(MAKE) --no-print-directory prove ) > build/ci_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) globalplace BUILD=build/ci && \

@@ -1,4 +1,4 @@
-include = ["signoff/teq_chip.limits.toml", "signoff/teq_chip.coverage.toml", "signoff/teq_chip.crossings.toml"]
+include = ["signoff/teq_chip.limits.toml", "signoff/teq_chip.coverage.toml", "signoff/teq_chip.crossings.toml", "tb/extra_bench.toml"]
 design = "design.json"
 patience = 4
 
