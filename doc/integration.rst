@@ -7,15 +7,16 @@ The integrator bonds its 61 pads and builds the board as the interface
 specification states. Nothing inside the seal ring
 is meant to be changed at integration.
 
-The project builds release 2.0: release 1.1's function, with the output
-stage on the core clock, at lower power, with spare cells and IDCODE
-revision ties for metal-only revisions. It then builds release 2.1, the
-first metal-only revision, on release 2.0's final database (section
-Metal-only revisions). Release 2.0 is commit ce6cd2b, signed off by its
-release run ``r21``, and release 2.1 is commit cc5ba92, whose release run
-``r22`` built and signed off both releases again and wrote both releases'
-views. Run ``r20`` at 97abc76 built the same final netlist and DEF,
-and figures marked with it hold for ``r21``. Figures marked with run ``b9``
+The project builds release 2.2, a new layout of every layer: release 2.1's
+function with three repairs (two front-end runs in a training block, the
+training schedule judged at the take, and a BIST start that meets a block
+take ignored), on release 2.0's outline, pads, macro places, supply grid,
+spare groups and revision ties. Releases 2.0 (commit ce6cd2b, run ``r21``)
+and 2.1 (commit cc5ba92, run ``r22``, a metal-only revision of release 2.0,
+section Metal-only revisions) are built at their own commits. Figures
+marked with run ``r20`` or ``r21`` are release 2.0's, and release 2.2's
+differ from them where the release 2.2 record says so (runs/release_2_2.rst).
+Figures marked with run ``b9``
 describe the outline, the pads, the board loads and the extraction option
 of the hand-off script, which no release has changed since. Every figure here must be read again from the
 release build's own files.
@@ -486,7 +487,10 @@ carries 126 spare groups of 13 cells over the standard-cell area and four
 revision ties that give the IDCODE version bits (Floorplan and clocking,
 sections Spare cells and Revision ties). A revision that sets a version bit
 moves its load connection from the tie-low to the tie-high of the spare
-group beside it, and the bench's expected IDCODE changes with it.
+group beside it, and the bench's expected IDCODE changes with it. Release
+2.2 is placed by the same scripts and carries spare groups and revision
+ties of its own, so it is the base for its own revisions, while release
+2.1's masks fit release 2.0's base layers alone.
 
 Release 2.1 is the first such revision (``eco/README.rst``). It reads
 IDCODE version 1, and its five event counters count an event in the

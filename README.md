@@ -145,7 +145,7 @@ the `make signoff` of run `r12` at e6b1707 (runs/release_1_1.rst).
 | `formal/` | equivalence proof of the sample unit against release 1.1 |
 | `tests/netlist/` | benches and cell models of the gate-level scan, BIST and reset simulations |
 | `doc/` | specification (`doc/spec/`), interface, design review, floorplan, power, integration |
-| `eco/` | release 2.1: RTL and bench patches, base digests, connection, routing and fill scripts |
+| `eco/` | release 2.1, built at cc5ba92: RTL and bench patches, base digests, connection, routing and fill scripts |
 | `constraints/` | SDC by mode: func, shift, capture, mbist, jtag, and the flow's own |
 | `flow/`, `Makefile` | synthesis, pads, floorplan, macros, power grid, scan, clock tree, hold and routing scripts on ORFS |
 | `scripts/` | the project's checks, the gate-level simulations, hand-off views, layout pictures |
@@ -159,63 +159,37 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `make ci`: the sign-off bench, coverage and mutants (`signoff run
-signoff/teq_chip.toml --only lock,design,bench,coverage,mutants`),
-synthesis and the flow through global placement with its gate
-(unconstrained endpoints, unmatched SDC names, illegal macros, unconnected
-supplies), `signoff run --early` on the placed database, `make prove`
-(about a minute: a SymbiYosys proof that the gated sample unit is
-cycle-equivalent to release 1.1's, and its failure on a broken copy), and the floorplan
-check `scripts/check_floorplan.py`, which also counts the spare groups and
-measures the largest distance from a logic cell to a group. Beside them,
-`make rev-project` writes release 2.1's patched copy and `signoff run
-signoff/teq_chip_rev1.toml --only lock,design,bench` runs its bench. The
-bench, coverage, mutants, the power-change checks on the RTL, the proof and
-the revision's bench run beside the flow, and the target fails when either
-side fails. CI passed at
-0f03148, the first commit of the project of record, in 14 min 15 s, and at
-7dc7395, with the power changes, spares and power-change checks, in 17 min
-6 s, and at b8b509a, with the pending list of the release 2.0 candidate, in
-16 min 59 s. It passed at 909a3b8, with the new tree-step balancing, in
-15 min 19 s, and at 05c26d0 in 19 min 53 s while a build shared the
-machine. It passed at 97abc76, the commit of run `r20`, in 24 min 32 s while
-that run's build shared the machine (over the 20-minute aim; alone it takes
-about 15 minutes), and at ce6cd2b, release 2.0, in 19 min 27 s beside the
-release build. With `make prove` added in sequence it took 22 min 51 s
-alone (acb54ed). Since the bench side runs beside the flow, it passed at
-97321f2 in about 13 min alone. A copy whose proof generator had been made
-to fail ended with `make: *** [Makefile:152: ci] Error 1` after its flow
-side had passed. With release 2.1's patched copy and bench added, CI passed
-at 34374e8 in 11 min 24 s while the release run `r22` shared the machine,
-and at 122dbc5, after the release's documents, in 7 min 50 s alone.
+signoff/teq_chip.toml --only lock,design,bench,coverage,mutants`), the
+extra bench on the RTL (`make extra-bench`, tb/README.rst), the
+power-change checks on the RTL and `make prove` (about a minute: a
+SymbiYosys proof that the gated sample unit is cycle-equivalent to release
+1.1's, and its failure on a broken copy), beside synthesis and the flow
+through global placement with its gate (unconstrained endpoints, unmatched
+SDC names, illegal macros, unconnected supplies), `signoff run --early` on
+the placed database and the floorplan check `scripts/check_floorplan.py`,
+which also counts the spare groups and measures the largest distance from a
+logic cell to a group. The target fails when either side fails. The
+sign-off command ends the bench side with SIGNOFF PARTIAL while the locked
+`drift` and `noisy` runs, and with them coverage and mutants, stand in
+`signoff/pending` (Open items).
 
 `make signoff` builds the chip in `build/teq_chip` from the checkout to the
-final GDS with density fill (3 h 4 min on 8 threads in run `r21`, 2 h 2 min
-in run `r22`), then
-runs the sign-off command (54 min in `r21`, 61 min to the end of the
-checks) with the project's own checks
-beside it: `scripts/check_final.py` (utilization, aspect ratio, chains,
-hold-buffer area, clock insertion and skew of each tree at three corners,
-macro clock advance), `scripts/check_tm2.py`, `scripts/scan_sim.py`,
-`scripts/mbist_sim.py`, `scripts/reset_xsim.py` and
-`scripts/power_checks.py` on the synthesized and final netlists.
-`SIGNOFF_ARGS=--release` passes `--release` to the sign-off command. Once
-release 2.0 is built, its sign-off starts in the background, and `make`
-builds release 2.1 in `build/teq_chip_rev1` (digest check, connection,
-routing of the changed nets, finish, GDS, fill and the layer comparison)
-and signs it off beside it with `signoff/teq_chip_rev1.toml`, each sign-off
-on `SIGNOFF_CORES` (6) threads. The revision's checks run from its patched
-copy. In run `r22` the revision took 31 min to its filled GDS, and the two
-sign-offs ended 39 and 78 min after the base's GDS, 199 min in all. `make signoff-rev` signs off release 2.1 alone on a built release
-2.0.
+final GDS with density fill, then runs the sign-off command with the
+project's own checks beside it: `scripts/check_final.py` (utilization,
+aspect ratio, chains, hold-buffer area, clock insertion and skew of each
+tree at three corners, macro clock advance), `scripts/check_tm2.py`,
+`scripts/scan_sim.py`, `scripts/mbist_sim.py`, `scripts/reset_xsim.py`,
+the extra bench, and `scripts/power_checks.py` on the synthesized and final
+netlists. `SIGNOFF_ARGS=--release` passes `--release` to the sign-off
+command. Releases 2.0 and 2.1 are built by `make signoff` at their own
+commits (ce6cd2b, and cc5ba92 for both, with release 2.1's scripts and
+patches in `eco/`, which the current build no longer uses).
 
 `make handoff`, run after `make signoff` on the same build, writes the
 hand-off views (filled GDS, LEF, Liberty at three corners, netlist, SPEF at
 three corners from the sign-off's extraction, SDC by mode, scan chains and
 the test pin map) into `build/teq_chip/handoff` (doc/integration.rst),
-without merging or filling the GDS again, and release 2.1's views into
-`build/teq_chip_rev1/handoff` with `mask_layers.txt`, the layer-by-layer
-comparison of the two filled GDS files. Each `MANIFEST.txt` names the
-commit.
+without merging or filling the GDS again. `MANIFEST.txt` names the commit.
 
 Tools: the `signoff` command installed on the machine is the project's
 sign-off and is required. OpenROAD with ORFS (`$FLOW_HOME`), Yosys with
