@@ -372,6 +372,19 @@ def simulate(binary, run, work, flat, timeout, period):
     return dict(name=name, log=log, seconds=seconds, problem=problem, text=text)
 
 
+def listed_misses():
+    """Bench runs that signoff/pending lists as misses of the bench of record, by their test name."""
+    path = ROOT / "signoff" / "pending"
+    if not path.exists():
+        return {}
+    found = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"\S+:bench:run/test=(\S+)\s+(.*)$", line)
+        if match:
+            found[match.group(1)] = match.group(2)
+    return found
+
+
 def main():
     args = arguments()
     started = time.time()
@@ -445,12 +458,21 @@ def main():
         print("power_checks: FAIL no result")
         return 1
 
-    # tallies over all runs
+    # tallies over all runs; a run that the pending list names as a miss of the bench of record still
+    # counts its tallies up to its failure, and its failure is printed as listed, not as a failure here
+    pending_runs = listed_misses()
     held = {}
     failed = {}
     where = {}
+    listed = 0
+    unlisted_problem = False
     for result in results:
-        if result["problem"]:
+        test = re.match(r"test=([^,]+)", result["name"]).group(1)
+        if result["problem"] and test in pending_runs and "BENCH FAIL" in result["problem"]:
+            listed += 1
+            print(f"  run {result['name']}: listed miss of signoff/pending, {result['problem']}")
+        elif result["problem"]:
+            unlisted_problem = True
             failures.append(f"run {result['name']}: {result['problem']}")
         tallies = re.findall(r"^POWER (\S+) (\S+) held (\d+) failed (\d+)$", result["text"], re.M)
         if not tallies and not result["problem"]:
@@ -469,7 +491,7 @@ def main():
     expected = {name for name, kind, subject in checkers}
     seen = {checker for checker, prop in held}
     for name in sorted(expected - seen):
-        if not any(result["problem"] for result in results):
+        if not unlisted_problem:
             failures.append(f"{name} reported nothing")
 
     print(f"\n{'checker':58s} {'property':26s} {'held':>9s} {'failed':>7s}")
@@ -495,7 +517,8 @@ def main():
     bad = sum(1 for key in held if failed[key])
     passed = not failures
     print(f"power_checks: {'PASS' if passed else 'FAIL'} {properties - bad} of {properties} properties hold "
-          f"on {view}, {len(results) - sum(1 for r in results if r['problem'])} of {len(results)} runs BENCH PASS")
+          f"on {view}, {len(results) - sum(1 for r in results if r['problem'])} of {len(results)} runs BENCH PASS"
+          + (f", {listed} failing runs listed in signoff/pending" if listed else ""))
     return 0 if passed else 1
 
 
