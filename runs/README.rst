@@ -457,6 +457,28 @@ flow's own timing with placement parasitics unless the record says otherwise.
        digests, release 2.1 equal to ``v3``
      - 1,631,675; power 45.27 mW (both)
      - release_2_1.rst
+   * - d1
+     - b631123 from a clean clone
+     - release 2.2 flow with IDCODE version 2, stopped after global
+       placement, because the locked bench checks IDCODE version 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_2.rst
+   * - d2
+     - 1670a13 from a clean clone
+     - release 2.2 flow, stopped in detailed routing when the locked bench's
+       ``workload`` run failed on the RTL (block 3 one output clock late)
+     - +0.125 (global route, after repair with a 0.2 ns margin)
+     -
+     - -0.103 (global route, after repair)
+     - 0
+     -
+     -
+     - release_2_2.rst
 
 ``signoff.csv`` holds the main figures of the sign-off command of release
 2.0's run ``r20`` (commit 97abc76). The file was written on that run's build
