@@ -500,6 +500,8 @@ final routing picture of release 1.1 in run ``r12``
 reduced with ``convert -resize 600x -colors 64``.
 ``routed_2_0.png`` is drawn by ``scripts/layout_png.py`` from the final
 database of release 2.0, run ``r20`` (commit 97abc76).
+``routed_2_2.png`` is drawn by ``scripts/layout_png.py`` from the final
+database of release 2.2, run ``r23``.
 ``revision_2_1.png`` is drawn by ``eco/revision_png.py`` from release
 2.1's routed database of run ``v3`` (commit cc5ba92): the wires of the 31
 routed nets by layer (Metal1 grey, Metal2 red, Metal3 green, Metal4 blue)

@@ -9,129 +9,96 @@ iterations, and sends the decoded bits out on a 4-bit bus with a forwarded
 clock. It is one flat chip in IHP SG13G2 with 61 pads and 11 SRAM macros,
 clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
-<img src="runs/routed_2_0.png" width="420" alt="routed chip">
+<img src="runs/routed_2_2.png" width="420" alt="routed chip">
 
-The routed chip of release 2.0 (drawn from run `r20`, whose final netlist
-and DEF the release run `r21` repeats exactly, runs/release_2_0.rst): pads in
+The routed chip of release 2.2 (run `r23`, runs/release_2_2.rst): pads in
 green (signal), red (core supply) and yellow (I/O supply), sample macros in
 two columns at the bottom, FFT, spectrum and channel-estimate macros in two
 columns at the top, the LLR macro on the east side, and the logic in the
-central band and in the channels between the macro rows. Release 2.1
-differs from it in 31 rerouted nets around the event counters
-(runs/revision_2_1.png).
+central band and in the channels between the macro rows. Release 2.0's
+picture is runs/routed_2_0.png, and release 2.1 differs from it in 31
+rerouted nets around the event counters (runs/revision_2_1.png).
 
 ## Releases
 
-**Release 1.0** is commit 59822ac and **release 1.1** is commit e6b1707.
-Each is rebuilt and signed off from a clean clone of its commit with `make
-signoff SIGNOFF_ARGS=--release` (run `r10`, release 1.0, **SIGNOFF PASS
-teq_chip: 30 passed**, runs/release_1_0.rst; run `r12`, both releases,
-**SIGNOFF PASS teq_chip_eco1: 31 passed** for release 1.1,
-runs/release_1_1.rst). Release 1.1 moved the output stage from `clk_div4`
-to the core clock as a functional ECO on release 1.0's routed database, so
-that the RTL is a cycle-exact model of the chip at its output pins.
+| Release | Commit | What it is | Sign-off |
+|---|---|---|---|
+| 1.0 | 59822ac | first tapeout | run `r10`, **SIGNOFF PASS teq_chip: 30 passed** (runs/release_1_0.rst) |
+| 1.1 | e6b1707 | output stage on the core clock, a functional ECO on 1.0's routed database | run `r12`, **SIGNOFF PASS teq_chip_eco1: 31 passed** (runs/release_1_1.rst) |
+| 2.0 | ce6cd2b | release 1.1's function at 45.27 mW (goal 65.8 mW), with spare cells and IDCODE revision ties | run `r21`, **SIGNOFF PASS teq_chip: 30 passed** (runs/release_2_0.rst) |
+| 2.1 | cc5ba92 | metal-only revision of 2.0: IDCODE version 1, counters keep an event that meets a clear | run `r22`, **SIGNOFF PASS teq_chip: 30 passed** and **teq_chip_rev1: 31 passed** (runs/release_2_1.rst) |
+| 2.2 | @COMMIT@ | new layout of every layer: 2.1's function with three repairs | run `r23`, **SIGNOFF OPEN**, not signed off (runs/release_2_2.rst) |
 
-The project now holds release 1.1's function as its own RTL, bench and
-constraints, and `make signoff` builds and signs off `teq_chip` alone on a
-new layout. The bench and the six decoding cases of release 1.1 are locked,
-and every nibble must leave the pins in the core cycle in which release 1.1
-sends it.
+Each earlier release is rebuilt from a clean clone of its own commit with
+`make signoff SIGNOFF_ARGS=--release`; release 2.1's scripts and patches
+are kept in `eco/` (eco/README.rst).
 
-**Release 2.0** is release 1.1's function at 45.27 mW over the peak
-workload window, against a goal of 65.8 mW (15% below release 1.1's
-77.4 mW), with spare cells and IDCODE revision ties for later metal-only
-revisions. Its changes: smaller clock-tree buffers, 44 clock gates on 2,977
-flops that mostly hold (doc/power.rst, runs/power_1_1.rst), 126 spare groups
-and four revision ties (doc/floorplan.rst, runs/spares_2_0.rst), the checks
-of each power change (`scripts/power_checks.py`), and the clock work that
-keeps the gated branches inside the skew budget: the tree step balances the
-50 gated branches through chains of buffers, and the routed balancing
-lengthens, shortens or adds chains on measured delays in three passes
-(doc/floorplan.rst, runs/clock_2_0.rst).
+**Release 2.2** carries release 2.1's counters into the RTL and repairs
+three faults of release 2.1:
 
-**Release 2.0 is commit ce6cd2b.** Run `r21` built it from a clean clone
-with an empty build folder on 8 threads with `make signoff
-SIGNOFF_ARGS=--release` and gave **SIGNOFF PASS teq_chip: 30 passed**
-(frozen, rebuilt, levels and faults not applicable), with every project
-check passing; `make handoff` then wrote the 22 views, whose `MANIFEST.txt`
-names ce6cd2b (runs/release_2_0.rst). The run before it, `r20` at 97abc76,
-built the same final netlist and DEF byte for byte but failed the record,
-because its setup slack was 0.223 ns better than the candidate `b19`'s
-recorded figure. `runs/signoff.csv` was renewed from `r20`'s build at
-3db3c4a, and `r21` matched it.
+- A training block runs the front end twice. The first run pulls the
+  phase-locked loop in, and its end state starts the next block, as a
+  single training run did. The second run starts from that state set back
+  by 256 times its frequency word, and only its outputs become the channel
+  estimates, so a carrier start phase near pi no longer corrupts them (front
+  end specification, Training runs). The cases `phase_near_pi` (2.8 rad)
+  and `phase_past_pi` (-3.0 rad) decode with 0 wrong bits, where release
+  2.1's chain lost 99 to 137 bits per block.
+- A block trains when TRAIN_PERIOD, as it stands in the cycle of the take,
+  is above 0 and at least that many data blocks have been taken since the
+  last training block (system specification, Sequencer), so a TRAIN_PERIOD
+  written while running is used from the next block.
+- A BIST start in the core cycle in which the sequencer takes a block is
+  ignored, so the take wins and the memories have one owner (interface
+  specification, Memory BIST and Conflicts).
 
-**Release 2.1** is the first metal-only revision of release 2.0
-(eco/README.rst). Its IDCODE reads version 1 (0x17E51001), and the five
-event counters keep an event that meets a clear: a clear in the core cycle
-of an event, or one cycle before it, leaves the counter at 1, where release
-2.0 lost the event. Eleven spare cells of two groups beside the counters
-and the tie-high beside the version ties make the change, and only the
-changed nets are routed, in a session of their own with every other wire
-held. No cell is added, removed, moved or resized, and the revision remakes
-the Metal1 to Metal5 and Via1 to Via4 masks alone (doc/integration.rst).
-`make` builds release 2.0 from the project's unchanged RTL and scripts,
-checks its final netlist and DEF against `r21`'s digests, and builds the
-revision on a copy of that database.
+The IDCODE stays at version 0, since the locked bench checks all of it, so
+IDCODE alone does not tell release 2.2 from release 2.0. The outline, pads,
+macro places, supply grid, spare groups and version ties come from release
+2.0's scripts, unchanged.
 
-**Release 2.1 is commit cc5ba92.** Run `r22` built both releases from a
-clean clone with an empty build folder on 8 threads with `make signoff
-SIGNOFF_ARGS=--release` (199 min) and gave **SIGNOFF PASS teq_chip: 30
-passed** and **SIGNOFF PASS teq_chip_rev1: 31 passed** (rebuilt, levels
-and faults not applicable), with every project check passing on both.
-Release 2.0's rebuilt netlist and DEF equal `r21`'s digests. `make
-handoff` then wrote both releases' views, and each `MANIFEST.txt` names
-cc5ba92 (runs/release_2_1.rst). Release 2.1's final netlist and DEF are
-byte for byte those of run `v3`, which built the revision on a copy of
-`r21`'s files, and its plan, routing and endpoint timing are recorded from
-there (runs/eco_2_1.rst). Run `v1` before it failed fanout and the
-cells-removed goal, both mended in the connection script.
+Release 2.2 is **not signed off**. Run `r23` built @COMMIT_BUILD@ from a
+clean clone with an empty build folder on 8 threads (`make signoff
+SIGNOFF_ARGS=--record`), and the sign-off command ended with **SIGNOFF
+OPEN**: @OPEN_SUMMARY@. The locked `drift` and `noisy` vectors hold release
+1.1's decisions, and the repaired training decodes those streams
+differently (`drift` 15 wrong bits against 8, all in its last block,
+`noisy` 1 against 25), so the two runs fail on the RTL and on both netlists.
+Coverage and mutants need every run of the bench of record to pass and are
+not measured. The three stand in `signoff/pending`, and the extra bench
+checks the current decisions on the same streams (tb/README.rst).
 
-| Target | Specification | Release 1.0 (`r10`, 59822ac) | Release 1.1 (`r12`, e6b1707) | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) |
-|---|---|---|---|---|---|
-| Iterations per data block | 5 at least | 5 | 5 | 5 | 5 |
-| Latency, last sample to last nibble | 61,500 cycles at most | 46,372 | 46,376 (the send edge no longer races `clk_div4`) | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists |
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.229 ns (worst of all modes) | +0.228 ns | +0.469 ns | +0.469 ns |
-| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (worst of all modes and corners); output hold met | +0.094 ns | +0.094 ns (shift, fast) | +0.094 ns |
-| Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 slack items at slow, typical and fast | 105 of 105 | 105 of 105 | 105 of 105 |
-| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks: every item passes | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 |
-| Clock-pin slew at typical | 150 ps at most | met at every register clock pin | met | met, worst 103.4 ps | met, worst 103.4 ps |
-| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.409 / 0.343 / 0.296 ns; adc_clk, clk_div4 and tck within budget | 0.408 / 0.342 / 0.295 ns with the stage on `clk`; `clk_div4` feeds only the `out_clk` pad (not judged) | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget |
-| Slew, capacitance, fanout | Liberty and SDC limits | 46 of 46 items; the output pads under their board loads are judged against their delay tables | 46 of 46 items | every item passes (46 items) | every item passes (46 items) |
-| Core utilization | 53% | 52.8% | 52.8% | 52.5% | 52.5% |
-| Core aspect ratio | 1.3 at most | 1.279 (2,653.92 x 2,075.22 um) | same outline | same outline | same outline (frozen) |
-| Die area (goal at RTL freeze) | 9,700,000 um2 at most | 9,692,276 um2 | same outline | same outline | same outline (frozen) |
-| Scan chains within 2% | 6 chains | 1,829 to 1,830 flops (0.05%), 52 lockup latches; shift simulation passes on every chain | 1,828 to 1,830 flops (0.11%), 44 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops, release 2.0's chains, 40 lockup latches; shift simulation passes on every chain |
-| Hold buffers | under 8% of cell area | 2.34% (2,382 cells) | 2.34% (2,385 cells) | 3.30% (3,259 cells) | 3.30% (3,259 cells) |
-| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | 77.18 mW | 77.40 mW | **45.27 mW** | **45.27 mW** |
-| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.2 mW over the peak window, fed at the six pads of each rail | VDD 0.36%, VSS 0.37% (4.5 mV) at 77.4 mW | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.27 mV) at 45.3 mW |
-| TM2.bR spacing | 5 um beside wide lines | 0 violations | 0 violations | 0 violations | 0 violations |
-| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | same result on the ECO netlist | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone |
-| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | 0 of 16 unknown | 0 of 16 unknown | 0 of 16 unknown |
-| RTL proof of the final netlist | every register | 7 of 7 items | 7 of 7 items; equiv 6 of 6 against the resynthesized patched RTL | 7 of 7 items; equiv 6 of 6 | 7 of 7 items; equiv 6 of 6 against the patched RTL synthesized alone |
-| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 |
-| Bench coverage | 90% of lines and branches | 277 of 277 items | 277 of 277 items | 277 of 277 items | 277 of 277 items |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 in control caught; 5 survivors listed below | 28 of 30 and 18 of 20 in control caught; 4 of the survivors below | 28 of 30 and 17 of 20 in control caught | 28 of 30 and 17 of 20 in control caught |
-| Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the resynthesized patched RTL and the ECO's netlist | 24 of 24 | 24 of 24, on the patched RTL's netlist and the revision's |
-| Cells | about 31,000 (estimate) | 80,919 logic cells, buffers and ties aside (one butterfly); ceiling 93,000 | 80,840 logic cells | 78,096 logic cells | release 2.0's cells, 11 spare cells connected; 77,798 logic cells in the patched RTL's synthesis |
-| Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid | | | | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) |
-| Masks made again | metal and vias only | | | | Metal1 to Metal5 and Via1 to Via4 (doc/integration.rst) |
+| Target | Specification | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) | Release 2.2 (`r23`, @COMMIT@) |
+| --- | --- | --- | --- | --- |
+| Iterations per data block | 5 at least | 5 | 5 | @ITER@ |
+| Latency, last sample to last nibble | 61,500 cycles at most | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists | @LAT@ |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.469 ns | +0.469 ns | @SETUP@ |
+| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (shift, fast) | +0.094 ns | @HOLD@ |
+| Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 | 105 of 105 | @MODES@ |
+| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks: every item passes | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | @PORTS@ |
+| Clock-pin slew at typical | 150 ps at most | met, worst 103.4 ps | met, worst 103.4 ps | @CPSLEW@ |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | @SKEW@ |
+| Slew, capacitance, fanout | Liberty and SDC limits | every item passes (46 items) | every item passes (46 items) | @ELEC@ |
+| Core utilization | 53% | 52.5% | 52.5% | @UTIL@ |
+| Core aspect ratio | 1.3 at most | same outline | same outline (frozen) | @ASPECT@ |
+| Die area (goal at RTL freeze) | 9,700,000 um2 at most | same outline | same outline (frozen) | @DIE@ |
+| Scan chains within 2% | 6 chains | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops, release 2.0's chains, 40 lockup latches; shift simulation passes on every chain | @CHAINS@ |
+| Hold buffers | under 8% of cell area | 3.30% (3,259 cells) | 3.30% (3,259 cells) | @HOLDBUF@ |
+| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | **45.27 mW** | **45.27 mW** | @POWER@ |
+| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.27 mV) at 45.3 mW | @IR@ |
+| TM2.bR spacing | 5 um beside wide lines | 0 violations | 0 violations | @TM2@ |
+| Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | @MBIST@ |
+| No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | 0 of 16 unknown | @RESET@ |
+| RTL proof of the final netlist | every register | 7 of 7 items; equiv 6 of 6 | 7 of 7 items; equiv 6 of 6 against the patched RTL synthesized alone | @EQUIV@ |
+| DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 | @DRC@ |
+| Bench coverage | 90% of lines and branches | 277 of 277 items | 277 of 277 items | @COV@ |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 in control caught | 28 of 30 and 17 of 20 in control caught | @MUT@ |
+| Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the patched RTL's netlist and the revision's | @GATE@ |
+| Cells | about 31,000 (estimate) | 78,096 logic cells | release 2.0's cells, 11 spare cells connected; 77,798 logic cells in the patched RTL's synthesis | @CELLS@ |
+| Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid |  | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) | not a revision |
+| Masks made again | metal and vias only |  | Metal1 to Metal5 and Via1 to Via4 (doc/integration.rst) | every layer |
 
-The release 2.1 column is run `r22` at cc5ba92 (runs/release_2_1.rst): the
-sign-off command with `--release` and the patched copy's checks in the same
-`make signoff`, in which release 2.0 passed again with every figure of its
-column. The rerouted-net split and the masks come from the revision's logs
-in that run. The release 2.0 column is run `r21` at ce6cd2b
-(runs/release_2_0.rst): the sign-off command with `--release` and the
-project's checks in the same `make signoff`. Every figure equals run
-`r20`'s, and the sign-off command's record of `r20`'s figures passed. Release 1.0's figures come from the sign-off command and the project's
-checks in run `r10` at 59822ac (runs/release_1_0.rst), and run `r12`
-repeated every one of them;
-the scan, BIST, reset and TM2 rows from `scripts/scan_sim.py`,
-`scripts/mbist_sim.py`, `scripts/reset_xsim.py` and `scripts/check_tm2.py`,
-and the skew, utilization, chain and hold-cell rows from
-`scripts/check_final.py`, in the same `make signoff`. Release 1.1's
-figures come from the sign-off command and the patched copy's checks in
-the `make signoff` of run `r12` at e6b1707 (runs/release_1_1.rst).
+@TABLE_NOTE@
 
 ## Layout of the repository
 
@@ -200,21 +167,50 @@ be a link to a cache folder; it is never committed.
 
 ## Open items
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off, and `signoff/pending` is empty.
-Open from release 2.1:
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2 is not, and
+`signoff/pending` lists what keeps it open:
 
-- `runs/signoff.csv` holds release 2.1's record from run `v1`, before the
-  connection script's two fixes, which change three clear connections and
-  one tie-low connection. `v3` and `r22` passed it with every figure within
-  2%.
-- The routing script frees a held net only when the router names it in a
-  violation beside a new wire, and starts again (`net35851` and `net35871`
-  in `v3`, the scan enables of the counters' flops). A violation between
-  two new wires would stop the run. Each first pass spends 20 router
-  iterations on a violation that it cannot mend.
-- The bench patch times its clears by event cycles recorded from release
-  2.0's RTL (`tests/cases/counter_clear/edges.txt`), like the latencies; a
-  change of the sequencer, SPI or sample timing needs them recorded again.
+- The locked `drift` and `noisy` vectors of the bench of record hold
+  release 1.1's decisions, which the repaired training no longer makes, so
+  both runs fail on the RTL and on both netlists. The locked files misstate
+  the front end specification, and only a new lock can mend them.
+- Coverage and mutants are not measured while those runs fail, since the
+  sign-off command needs every run of the bench of record to pass. On a
+  copy whose bench leaves the two runs out (no sign-off), coverage was
+  95.8% of lines and 96.3% of branches by the bench of record alone, and
+  27 of 30 mutants and 17 of 20 in control were caught with the extra
+  bench (runs/release_2_2.rst). One survivor there is new:
+  `u_core.u_fe.u_fetch0.tag_zero_q[5]` stuck at 0, a zero tap read from
+  the ring instead, which no run shows; it has no better test yet.
+- The extra bench runs on the RTL alone (`make extra-bench`), since the
+  sign-off command runs an extra bench for coverage and mutants only. Its
+  runs on the netlists are not made. `tb/teq_tb_extra.sv` repeats about
+  800 lines of the locked `tb/teq_tb.sv` (pins, vector loading, output
+  checks), which the lock keeps from being shared.
+- `scripts/power_checks.py` prints the two locked runs as listed misses of
+  `signoff/pending` and counts their checker tallies up to their failure.
+- The `bist_take` run sweeps the update of MBIST_RUN over offsets 13 to 20
+  core cycles, found once with a probe of the RTL, and fails if the switch
+  from a started BIST to an ignored one leaves that window.
+- The IDCODE reads version 0 like release 2.0's, since the locked bench
+  checks it, so a host cannot tell the two releases apart by IDCODE.
+- Design review U1 and U2 (doc/design_review.rst): the rewind by 256
+  times the frequency word serves the integral path of the reset gains; at
+  a 1 kHz offset PLL_GAINS 0x00F2 and 0x0082 fail before and after the
+  change.
+- The counter clears of the extra bench are timed by event cycles recorded
+  from the RTL (`tests/cases/counter_clear/edges.txt`), and the new cases'
+  latencies likewise; a change of the sequencer, SPI or sample timing needs
+  them recorded again.
+
+Open from release 2.1 (built at cc5ba92):
+
+- `runs/signoff.csv` held release 2.1's record from run `v1`, before the
+  connection script's two fixes; `v3` and `r22` passed it with every
+  figure within 2%.
+- The revision's routing script frees a held net only when the router names
+  it in a violation beside a new wire, and starts again. A violation between
+  two new wires would stop the run.
 
 Open from release 2.0:
 
