@@ -479,9 +479,22 @@ flow's own timing with placement parasitics unless the record says otherwise.
      -
      -
      - release_2_2.rst
+   * - r23
+     - 97a18a9 from a clean clone, signed off at 30bd59d
+     - release 2.2 flow to the filled GDS and ``make signoff
+       SIGNOFF_ARGS=--record``; SIGNOFF FAIL on one clock-pin slew, bench,
+       coverage, mutants and gatesim open
+     - +0.184 (sign-off, every mode)
+     - 0
+     - +0.096 (sign-off, fast)
+     - 0
+     - drc and lvs pass; every project check passes
+     - 1,635,900; power 45.48 mW
+     - release_2_2.rst
 
-``signoff.csv`` holds the main figures of the sign-off command of release
-2.0's run ``r20`` (commit 97abc76). The file was written on that run's build
+``signoff.csv`` holds, for ``teq_chip``, the figures that release 2.2's run
+``r23`` wrote with ``--record``. Before it, it held those of release 2.0's
+run ``r20`` (commit 97abc76). The file was written on that run's build
 with ``signoff run --only slack,power,placement,routing,exceptions,constrained
 --record``, after the release run had found its setup slack 0.223 ns better
 than the candidate ``b19``'s record. It renewed 13 figures. The bench and

@@ -55,3 +55,81 @@ same streams differently:
 Both stay in the bench of record as listed misses (``signoff/pending``),
 and the extra bench checks the current chain's decisions on the same
 streams.
+
+Run r23
+-------
+
+Run ``r23`` built commit 97a18a9 from a clean clone with an empty build
+folder on 8 threads by ``make final`` (05:26 to 08:28, 3 h 2 min), and then
+``make signoff SIGNOFF_ARGS=--record`` at 30bd59d, whose changes since
+97a18a9 touch no input of the layout (08:28 to 09:37, 68 min). Global
+routing had no overflow, detailed routing ended with 0 violations, and the
+routed ECO stages ran as in release 2.0.
+
+.. code-block:: text
+
+   OPEN  bench        15 of 17 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  gatesim      20 of 24 items passed
+   FAIL  clocks       47 of 52 items passed
+           fail slew/func/typ_1p20V_25C: 154.91 ps (at most 150), u_core.u_spec1.din_q[31]$_DFF_P_/CLK; 1 of 11093 pins over
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL teq_chip (not signed off): 24 passed; failed: clocks; open: bench, coverage, mutants, gatesim
+
+The clock-pin slew miss is the same in all five modes. Its leaf buffer
+``clkbuf_5_17_0_u_core.u_spec1.request_clk`` (``sg13g2_buf_8``, five pins
+on its net) stands at (2545.0, 2033.6) um and the flop at (2533.4,
+2181.1) um, about 150 um apart. No routed ECO for it was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (``r21``)
+     - Release 2.2 (``r23``)
+   * - Setup, worst of all modes
+     - +0.469 ns
+     - +0.184 ns (func, FFT butterfly)
+   * - Hold, worst
+     - +0.094 ns
+     - +0.096 ns (func, fast)
+   * - Power over the peak window
+     - 45.27 mW
+     - 45.48 mW
+   * - IR drop, worst rail
+     - 0.36%
+     - 0.29% (3.44 mV, VDD)
+   * - Core clock skew, slow / typical / fast
+     - 0.626 / 0.409 / 0.287 ns
+     - 0.566 / 0.367 / 0.261 ns
+   * - Utilization, hold cells
+     - 52.5%, 3.30%
+     - 52.4%, 3.22%
+   * - Chains, lockup latches
+     - 1,828 to 1,829, 40
+     - 1,829 to 1,830, 42
+   * - Spare groups
+     - 126
+     - 122
+
+Every project check passed: ``scripts/check_final.py`` (0 failed),
+``check_tm2.py`` (0 violations), ``scan_sim.py`` (6 of 6 chains),
+``mbist_sim.py`` (pass and both faulted macros), ``reset_xsim.py`` (0 of
+16 unknown), the extra bench (8 of 8 runs) and ``power_checks.py`` (218 of
+218 properties on both netlists, the two locked runs listed). ``make
+handoff`` was not run on this build.
+
+Coverage and mutants on a copy
+------------------------------
+
+A copy of the project whose design description leaves ``+test=drift`` and
+``+test=noisy`` out of the bench of record ran ``signoff run --only
+design,bench,coverage,mutants`` (no sign-off; its pending rows no longer
+matched and failed as such). Coverage: 95.8% of lines and 96.3% of
+branches by the bench of record alone. Mutants: 27 of 30 caught, 17 of 20
+in control. The survivors are the age sum in ``seq_top``, a zero tap of
+``fe_fetch`` (``tag_zero_q[5]``), the -128 LLR of ``map_soft``, a BIST
+write enable of ``mem_sp``, a request bit of ``samp_top`` and the first
+stage of the ADC's ``adc_up`` synchronizer; all but ``fe_fetch`` were
+survivors of earlier draws.
