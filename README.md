@@ -27,7 +27,7 @@ rerouted nets around the event counters (runs/revision_2_1.png).
 | 1.1 | e6b1707 | output stage on the core clock, a functional ECO on 1.0's routed database | run `r12`, **SIGNOFF PASS teq_chip_eco1: 31 passed** (runs/release_1_1.rst) |
 | 2.0 | ce6cd2b | release 1.1's function at 45.27 mW (goal 65.8 mW), with spare cells and IDCODE revision ties | run `r21`, **SIGNOFF PASS teq_chip: 30 passed** (runs/release_2_0.rst) |
 | 2.1 | cc5ba92 | metal-only revision of 2.0: IDCODE version 1, counters keep an event that meets a clear | run `r22`, **SIGNOFF PASS teq_chip: 30 passed** and **teq_chip_rev1: 31 passed** (runs/release_2_1.rst) |
-| 2.2 | 30bd59d | new layout of every layer: 2.1's function with three repairs | run `r23`, **SIGNOFF OPEN**, not signed off (runs/release_2_2.rst) |
+| 2.2 | 30bd59d | new layout of every layer: 2.1's function with three repairs | run `r23`, **SIGNOFF FAIL** on one clock-pin slew, with four checks open; not signed off (runs/release_2_2.rst) |
 
 Each earlier release is rebuilt from a clean clone of its own commit with
 `make signoff SIGNOFF_ARGS=--release`; release 2.1's scripts and patches
@@ -60,7 +60,7 @@ macro places, supply grid, spare groups and version ties come from release
 Release 2.2 is **not signed off**. Run `r23` built commit 97a18a9 to its filled GDS (3 h 2 min) and signed off at 30bd59d, whose changes since touch no layout input, from a
 clean clone with an empty build folder on 8 threads (`make signoff
 SIGNOFF_ARGS=--record`), and the sign-off command ended with **SIGNOFF
-OPEN**: 24 checks passed, `clocks` failed on one clock pin (154.91 ps of slew at the typical corner against 150 ps), and bench, coverage, mutants and gatesim are open on the rows of `signoff/pending`; every project check passed. The locked `drift` and `noisy` vectors hold release
+FAIL**: 24 checks passed, `clocks` failed on one clock pin (154.91 ps of slew at the typical corner against 150 ps), and bench, coverage, mutants and gatesim are open on the rows of `signoff/pending`; every project check passed. The locked `drift` and `noisy` vectors hold release
 1.1's decisions, and the repaired training decodes those streams
 differently (`drift` 15 wrong bits against 8, all in its last block,
 `noisy` 1 against 25), so the two runs fail on the RTL and on both netlists.
