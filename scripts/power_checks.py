@@ -373,16 +373,11 @@ def simulate(binary, run, work, flat, timeout, period):
 
 
 def listed_misses():
-    """Bench runs that signoff/pending lists as misses of the bench of record, by their test name."""
+    """Test names of the bench runs that signoff/pending lists as misses of the bench of record."""
     path = ROOT / "signoff" / "pending"
     if not path.exists():
-        return {}
-    found = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"\S+:bench:run/test=(\S+)\s+(.*)$", line)
-        if match:
-            found[match.group(1)] = match.group(2)
-    return found
+        return set()
+    return set(re.findall(r"^\S+:bench:run/test=(\S+)\s", path.read_text(), re.M))
 
 
 def main():

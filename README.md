@@ -65,7 +65,8 @@ FAIL**: 24 checks passed, `clocks` failed on one clock pin (154.91 ps of slew at
 differently (`drift` 15 wrong bits against 8, all in its last block,
 `noisy` 1 against 25), so the two runs fail on the RTL and on both netlists.
 Coverage and mutants need every run of the bench of record to pass and are
-not measured. The three stand in `signoff/pending`, and the extra bench
+not measured. The locked runs, the gate-level runs on them, coverage,
+mutants and the clock-pin slew stand in `signoff/pending`, and the extra bench
 checks the current decisions on the same streams (tb/README.rst).
 
 | Target | Specification | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) | Release 2.2 (`r23`, 30bd59d) |
