@@ -52,7 +52,7 @@ $(BUILD)/logs/4_2_hold.done: $(RESULTS)/4_1_cts.odb
 
 route: cts
 	$(ORFS) route
-	$(MAKE) --no-print-directory $(BUILD)/logs/5_4_eco.done
+	$(MAKE) --no-print-directory $(BUILD)/logs/5_5_clock_slew.done
 
 # The core clock tree is balanced on the extracted wires in three passes, each correcting what the
 # passes before it estimated. Routed repair of slew, capacitance, setup and hold then follows on the
@@ -68,6 +68,13 @@ $(BUILD)/logs/5_4_eco.done: $(RESULTS)/5_route.odb
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$pass || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_$$pass || exit 1; \
 	done
+	touch $@
+
+# Clock pins left with a slow edge after the repair get a buffer beside them, judged at the typical
+# corner of the clock-pin slew limit (flow/clock_slew.tcl).
+$(BUILD)/logs/5_5_clock_slew.done: $(BUILD)/logs/5_4_eco.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_clock_slew_extract EXTRACT_STEM=5_5_clock_slew CORNERS=typ
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_slew CORNERS=typ
 	touch $@
 
 # The kit's seal ring, sized to the die, is merged into the final GDS. Its PCell takes w along y and
@@ -88,7 +95,7 @@ final: route $(SEAL)
 # The flow's finish step merges the GDS again on every call, so it runs only when the routed database
 # or the seal ring has changed. A finished build can then be signed off and handed off at once, and
 # both read the same GDS.
-$(BUILD)/logs/6_final.done: $(BUILD)/logs/5_4_eco.done $(SEAL)
+$(BUILD)/logs/6_final.done: $(BUILD)/logs/5_5_clock_slew.done $(SEAL)
 	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
 	touch $@
 
