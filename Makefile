@@ -58,8 +58,9 @@ route: cts
 # passes before it estimated. Routed repair of slew, capacitance, setup and hold then follows on the
 # extracted wires: extraction in a session of its own, then the repair and an incremental route in
 # place. The second repair pass mends what the first pass's rerouting moves. On run b11 one pass ended at -0.01 ns of
-# hold in its own view and a second at +0.10 ns.
-$(BUILD)/logs/5_4_eco.done: $(RESULTS)/5_route.odb
+# hold in its own view and a second at +0.10 ns. These stages and the next edit the flow's copy of the
+# routed database in place, so they follow the router's own result.
+$(BUILD)/logs/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
 	for pass in 1 2 3; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract_$$pass EXTRACT_STEM=5_4_clock || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=5_4_clock_$$pass CORNERS=slow || exit 1; \
