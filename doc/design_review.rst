@@ -160,7 +160,9 @@ fix.
        ``adc_sync`` does, and a sync only records a block start. A block
        whose tail never arrives starts after a bounded wait with zeros for
        the missing taps.
-     - bench run ``errors`` (early sync, missing sync, stopped ADC clock)
+     - bench run ``errors`` (early sync, missing sync, stopped ADC clock);
+       extra bench run ``zero_taps`` (zero taps above the last valid offset
+       against the model)
    * - S2
      - Saturating stored forward metrics at 8 bits lets a wrong path win:
        with four wrong LLRs of 90 among correct ones of 127, a path whose

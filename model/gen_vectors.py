@@ -18,6 +18,7 @@ TRAIN_PERIOD = 0x03
 NOISE_VAR = 0x04
 PLL_GAINS = 0x05
 DOPPLER_GAIN = 0x06
+SYNC_TOLERANCE = 0x07
 PLL_SETTING = 0x0072
 FRONT_END_POWER_GAIN = 0.2502
 FLOOR_DB = 25.0
@@ -44,6 +45,10 @@ CASES = {
                                 rms=800.0, iterations=3, train_period=2, spi_writes=[(2, TRAIN_PERIOD, 3)]),
     "train_period_overdue": dict(seed=10, data_blocks=4, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15,
                                  rms=800.0, iterations=3, spi_writes=[(3, TRAIN_PERIOD, 2)]),
+    # the last block's sync comes 15 samples early and the stream stops at its offset 511, so the bounded wait takes it
+    # and its window reaches 16 samples above blk_last, which are read as zero
+    "zero_taps": dict(seed=41, data_blocks=1, velocity=(0.5, 0.5), snr_db=1.0, taps=3, spread=6.0, decay=0.15, rms=500.0,
+                      iterations=3, sync_tolerance=15, sync_moves={1: -15, 2: -15}, tail_samples=15),
 }
 
 # folders with release 1.1's vectors, which the generator only compares
@@ -121,6 +126,8 @@ def build(settings):
     gain_setting = settings.get("doppler_gain", doppler_gain())
     if gain_setting is not None:
         registers.append((DOPPLER_GAIN, gain_setting & 0xFFFF))
+    if "sync_tolerance" in settings:
+        registers.append((SYNC_TOLERANCE, settings["sync_tolerance"]))
     return dict(info=info, re=re, im=im, gain=gain, samples=samples, blocks=len(blocks), training_blocks=sum(train),
                 syncs=syncs, registers=registers, writes=writes, train=train)
 

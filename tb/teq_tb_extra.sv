@@ -1371,7 +1371,7 @@ module teq_tb_extra;
       clear_adc_timeouts();
     end else if (test == "overiterate") begin
       test_decode(test);
-    end else if (test == "drift" || test == "noisy" || test == "phase" || test == "train_period") begin
+    end else if (test == "drift" || test == "noisy" || test == "phase" || test == "train_period" || test == "zero_taps") begin
       test_cases();
     end else if (test == "bist_take") begin
       test_bist_take();
