@@ -608,6 +608,31 @@ In run ``b17`` ``repair_design`` left two flops of ``u_spec1`` at 2.75 ns,
 each driven by an ``sg13g2_o21ai_1`` 422 um away on the other side of the
 macro.
 
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+Sign-off holds every register, latch, clock gate and macro clock pin to
+150 ps of slew at the typical corner. The tree step gives a register more
+than 100 um from its leaf buffer a buffer of its own, but it measures the
+distance before legalization, which can still move a leaf buffer out of a
+macro's blockage. In run ``r23`` the four registers of one ``u_spec1``
+leaf buffer lay on both sides of the macro, and their centre fell inside
+it, 85 um from ``din_q[31]``. Legalization put the buffer at the macro's
+south edge, 150 um from that register, whose clock pin then read
+154.91 ps.
+
+``flow/clock_slew.tcl`` therefore runs on the routed database after the
+routed repair, with its own extraction at nominal resistance and
+capacitance and the typical Liberty. Each clock pin over 135 ps that lies
+more than 40 um from its driver gets an ``sg13g2_buf_8``
+(``clock_slew_buffer*``) beside it, which takes every load of the net
+within 20 um, and the changed nets are routed again incrementally. The
+15 ps of margin cover the difference between the flow's extraction and
+sign-off's and the effect of the reroute. On the routed database of
+``r23`` the stage buffered ``din_q[31]`` alone, and the worst clock pin
+after it read 131.7 ps (the ``u_spec0`` read registers, which stand beside
+their leaf buffer).
+
 Scan
 ----
 
