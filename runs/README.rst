@@ -491,6 +491,18 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - drc and lvs pass; every project check passes
      - 1,635,900; power 45.48 mW
      - release_2_2.rst
+   * - e1
+     - r23's routed database, stage at f673c95, signed off at 6e8c46b
+     - clock-pin slew stage on a copy of ``r23``'s routed database (one
+       buffer), then ``make signoff``; only the stale clocks pending row
+       failed
+     - +0.184 (sign-off, every mode)
+     - 0
+     - +0.097 (sign-off, fast)
+     - 0
+     - drc and lvs pass; clock-pin slew 131.74 ps; every project check passes
+     - 1,635,885; power 45.49 mW
+     - release_2_2.rst
 
 ``signoff.csv`` holds, for ``teq_chip``, the figures that release 2.2's run
 ``r23`` wrote with ``--record``. Before it, it held those of release 2.0's

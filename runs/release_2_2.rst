@@ -120,6 +120,44 @@ Every project check passed: ``scripts/check_final.py`` (0 failed),
 218 properties on both netlists, the two locked runs listed). ``make
 handoff`` was not run on this build.
 
+Run e1, the clock-pin slew stage on r23's database
+---------------------------------------------------
+
+The leaf buffer above drives two ``addr_q`` registers south of ``u_spec1``
+and two ``din_q`` registers north of it. Their centre, at (2547.6, 2100.6)
+um, lies inside the macro and 85 um from ``din_q[31]``, so the tree step's
+100 um rule gave that register no buffer of its own, and legalization then
+put the leaf buffer at the macro's south edge. ``flow/clock_slew.tcl``
+(a new stage after the routed repair, doc/floorplan.rst, Clock-pin slew)
+buffers every clock pin over 135 ps at the typical corner that lies more
+than 40 um from its driver.
+
+Run ``e1`` applied the stage at f673c95 to a copy of ``r23``'s routed
+database on 4 threads, and then ran ``make signoff`` at 6e8c46b without
+``--record`` on that build. The stage found one pin:
+
+.. code-block:: text
+
+   clock slew: before, u_core.u_spec1.din_q[31]$_DFF_P_/CLK 154.9 ps on clknet_5_17_0_u_core.u_spec1.request_clk
+   clock slew: 1 loads of clknet_5_17_0_u_core.u_spec1.request_clk near u_core.u_spec1.din_q[31]$_DFF_P_/CLK given a buffer
+   clock slew: 1 cells added or moved, 2 nets routed again
+   clock slew: after, 0 clock pins over 135.0 ps at the typical corner
+
+The incremental route ended with 0 violations. The sign-off command then
+read:
+
+.. code-block:: text
+
+   pass slew/func/typ_1p20V_25C: 131.74 ps (at most 150), u_core.u_spec0.rdata[24]$_DFF_P_/CLK; 0 of 11093 pins over
+   fail pending/slew/*/typ_1p20V_25C: nothing fails under the pending row teq_chip:clocks:slew/*/typ_1p20V_25C: remove the row
+   SIGNOFF FAIL teq_chip (not signed off): 25 passed; failed: clocks; open: bench, coverage, mutants, gatesim
+
+The only failing item was the pending row itself, which was then removed.
+Setup (+0.184 ns), hold (+0.097 ns at the fast corner), power (45.49 mW)
+and IR drop (0.29%) were those of ``r23``, and every project check passed.
+The worst clock pins left are three ``u_spec0`` read registers at 131.7 ps,
+which stand beside their leaf buffer, so the stage does not touch them.
+
 Coverage and mutants on a copy
 ------------------------------
 
@@ -133,3 +171,14 @@ in control. The survivors are the age sum in ``seq_top``, a zero tap of
 write enable of ``mem_sp``, a request bit of ``samp_top`` and the first
 stage of the ADC's ``adc_up`` synchronizer; all but ``fe_fetch`` were
 survivors of earlier draws.
+
+The extra bench run ``zero_taps`` (tb/README.rst) answers the ``fe_fetch``
+survivor: its data block's window reaches 16 samples above the last valid
+offset, which must read as zero. The sign-off command's own compiled
+mutant bench with mutant 21 of that draw fails it (49 of 63 nibbles
+differ), and the same bench without the mutant passes. The copy was not
+run again, so its figures above still count that mutant as a survivor.
+With the same mutant, ``drift_2_2`` fails on the project's own RTL
+simulation (5 of 63 nibbles) but passes in the sign-off command's mutant
+simulation. Both read the same zero taps, and the first difference is one
+front-end output word. The cause was not traced.
