@@ -397,7 +397,8 @@ identifier without the backslashes, for example
 ``scan/pins.txt`` names the test controls (``scan_en``, the TEST_MODE
 instruction, the shift clocks) and has one row per chain with its name,
 scan input, scan output, flop count and lockup latch count. The chains of
-release 2.0 (run ``r20``) are below. The spare flops are in no chain.
+release 2.2 (runs ``r23`` and ``r24``, whose placement is the same) are
+below. The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -410,22 +411,22 @@ release 2.0 (run ``r20``) are below. The spare flops are in no chain.
    * - 0
      - ``adc_data[0]``
      - ``out_data[0]``
-     - 1,828
-     - 28
+     - 1,829
+     - 32
    * - 1
      - ``adc_data[1]``
      - ``out_data[1]``
      - 1,829
-     - 10
+     - 6
    * - 2
      - ``adc_data[2]``
      - ``out_data[2]``
-     - 1,829
-     - 2
+     - 1,830
+     - 4
    * - 3
      - ``adc_data[3]``
      - ``out_data[3]``
-     - 1,828
+     - 1,829
      - 0
    * - 4
      - ``adc_data[4]``
@@ -435,7 +436,7 @@ release 2.0 (run ``r20``) are below. The spare flops are in no chain.
    * - 5
      - ``adc_data[5]``
      - ``out_start``
-     - 1,829
+     - 1,830
      - 0
 
 The TAP's flops are on ``tck`` and are not in the chains.

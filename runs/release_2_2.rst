@@ -176,8 +176,12 @@ The extra bench run ``zero_taps`` (tb/README.rst) answers the ``fe_fetch``
 survivor: its data block's window reaches 16 samples above the last valid
 offset, which must read as zero. The sign-off command's own compiled
 mutant bench with mutant 21 of that draw fails it (49 of 63 nibbles
-differ), and the same bench without the mutant passes. The copy was not
-run again, so its figures above still count that mutant as a survivor.
+differ), and the same bench without the mutant passes. The copy was then
+run again with the bench files of e4450f6 (``signoff run --only
+design,bench,coverage,mutants``, no sign-off): the same 30 and 20 mutants
+were drawn, mutant 21 was caught by ``zero_taps``, and 28 of 30 and 17 of
+20 in control were caught. Coverage stayed at 95.8% of lines and 96.3% of
+branches.
 With the same mutant, ``drift_2_2`` fails on the project's own RTL
 simulation (5 of 63 nibbles) but passes in the sign-off command's mutant
 simulation. Both read the same zero taps, and the first difference is one

@@ -93,7 +93,7 @@ checks the current decisions on the same streams (tb/README.rst).
 | RTL proof of the final netlist | every register | 7 of 7 items; equiv 6 of 6 | 7 of 7 items; equiv 6 of 6 against the patched RTL synthesized alone | 7 of 7 items; equiv 6 of 6 |
 | DRC and LVS on the filled GDS | no marker, clean | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 | drc 3 of 3, lvs 27 of 27 |
 | Bench coverage | 90% of lines and branches | 277 of 277 items | 277 of 277 items | not measured (pending); 95.8% lines, 96.3% branches on a copy without the locked misses |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 in control caught | 28 of 30 and 17 of 20 in control caught | not measured (pending); 27 of 30 and 17 of 20 in control on that copy |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 in control caught | 28 of 30 and 17 of 20 in control caught | not measured (pending); 28 of 30 and 17 of 20 in control on that copy |
 | Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the patched RTL's netlist and the revision's | 20 of 24; the locked drift and noisy runs fail on both netlists (pending) |
 | Cells | about 31,000 (estimate) | 78,096 logic cells | release 2.0's cells, 11 spare cells connected; 77,798 logic cells in the patched RTL's synthesis | 162,960 cells in synthesis (the sign-off's count; 162,062 in release 2.0), 122 spare groups |
 | Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid |  | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) | not a revision |
@@ -178,11 +178,6 @@ be a link to a cache folder; it is never committed.
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2 is not, and
 `signoff/pending` lists what keeps it open:
 
-- Clock-pin slew at the typical corner is 154.91 ps against 150 ps at one
-  pin, `u_core.u_spec1.din_q[31]$_DFF_P_/CLK`, whose leaf buffer
-  `clkbuf_5_17_0_u_core.u_spec1.request_clk` stands about 150 um away
-  (run `r23`). A routed ECO that moves or adds a leaf buffer beside the
-  flop is the next step and was not run, so the `clocks` check fails.
 - The locked `drift` and `noisy` vectors of the bench of record hold
   release 1.1's decisions, which the repaired training no longer makes, so
   both runs fail on the RTL and on both netlists. The locked files misstate
@@ -191,10 +186,17 @@ Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2 is not, and
   sign-off command needs every run of the bench of record to pass. On a
   copy whose bench leaves the two runs out (no sign-off), coverage was
   95.8% of lines and 96.3% of branches by the bench of record alone, and
-  27 of 30 mutants and 17 of 20 in control were caught with the extra
-  bench (runs/release_2_2.rst). One survivor there is new:
-  `u_core.u_fe.u_fetch0.tag_zero_q[5]` stuck at 0, a zero tap read from
-  the ring instead, which no run shows; it has no better test yet.
+  28 of 30 mutants and 17 of 20 in control were caught with the extra
+  bench (runs/release_2_2.rst). The `zero_taps` run catches the survivor
+  of the first copy run, a zero tap of `fe_fetch` read from the ring. With
+  that mutant, `drift_2_2` fails in the project's RTL simulation but
+  passes in the sign-off command's mutant simulation; the cause of that
+  difference was not traced.
+- The clock-pin slew limit of 150 ps holds at the typical corner, where
+  sign-off measures it (worst 131.74 ps after the slew stage). The SDC sets
+  no clock-path slew limit, and the tree is not built to 150 ps at the slow
+  corner: a probe of run `r23`'s sign-off extraction read 12 register clock
+  pins over 150 ps there (worst 237 ps, three `u_spec0` read registers).
 - The extra bench runs on the RTL alone (`make extra-bench`), since the
   sign-off command runs an extra bench for coverage and mutants only. Its
   runs on the netlists are not made. `tb/teq_tb_extra.sv` repeats about
