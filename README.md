@@ -195,7 +195,7 @@ Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2 is not, and
 - The clock-pin slew limit of 150 ps holds at the typical corner, where
   sign-off measures it (worst 131.74 ps after the slew stage). The SDC sets
   no clock-path slew limit, and the tree is not built to 150 ps at the slow
-  corner: a probe of run `r23`'s sign-off extraction read 12 register clock
+  corner: a probe of run `r23`'s sign-off extraction read 12 sequential clock
   pins over 150 ps there (worst 237 ps, three `u_spec0` read registers).
 - The extra bench runs on the RTL alone (`make extra-bench`), since the
   sign-off command runs an extra bench for coverage and mutants only. Its
