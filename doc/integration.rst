@@ -98,8 +98,9 @@ input or tool, a tool error, or a view that is empty. It also fails when:
   reading the written file back with the slow SPEF, or the file read back
   does not write the same constraints again.
 
-The tool logs stay in ``logs/`` of the hand-off folder. On run ``r21`` the
-script built the 22 views in 4 min 37 s with the sign-off parasitics
+The tool logs stay in ``logs/`` of the hand-off folder. On run ``r24`` the
+script built the 22 views in about 4.5 minutes beside the end of its
+sign-off run (``HANDOFF: PASS 22 views``), and on run ``r21`` in 4 min 37 s with the sign-off parasitics
 (run ``r20``: about 7 minutes beside another sign-off run; run ``b9``:
 about 5.5 minutes with ``--extract``). The GDS was 237 MB, the netlist
 13 MB and each SPEF 112 MB.
@@ -454,29 +455,29 @@ supply. The grid is described in the power grid specification.
 
 The limit is a static drop of 2% per rail at 1.25 times the power of the
 peak workload (five back-to-back iterations while the next block streams
-in), which is 1.6% at the workload's own power. Sign-off of release 2.0's
-run ``r20`` measured that power on the final netlist as 45.27 mW at the
+in), which is 1.6% at the workload's own power. Sign-off of release 2.2's
+run ``r24`` measured that power on the final netlist as 45.49 mW at the
 typical corner, and a static drop with each rail fed only at its six pads:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Run ``r20``, at the peak workload power
+     - Run ``r24``, at the peak workload power
      - At 1.25 times that power (linear)
      - Limit at 1.25 times
    * - ``VDD``
-     - 0.30% (3.58 mV)
-     - 0.37% (4.48 mV)
+     - 0.29% (3.44 mV)
+     - 0.36% (4.30 mV)
      - 2% (24 mV)
    * - ``VSS``
-     - 0.36% (4.27 mV)
-     - 0.44% (5.33 mV)
+     - 0.25% (3.05 mV)
+     - 0.32% (3.81 mV)
      - 2% (24 mV)
 
-The figures at 1.25 times scale those of run ``r20``, since static drop is
+The figures at 1.25 times scale those of run ``r24``, since static drop is
 linear in current.
-The pads' own current (3.6 mW in run ``r20``) is left out, and ``IOVDD`` and
+The pads' own current (3.6 mW in run ``r24``) is left out, and ``IOVDD`` and
 ``IOVSS`` were not analysed because they feed no core cell. The drop of the
 package and board adds to these figures.
 

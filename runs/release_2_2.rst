@@ -80,7 +80,8 @@ routed ECO stages ran as in release 2.0.
 The clock-pin slew miss is the same in all five modes. Its leaf buffer
 ``clkbuf_5_17_0_u_core.u_spec1.request_clk`` (``sg13g2_buf_8``, five pins
 on its net) stands at (2545.0, 2033.6) um and the flop at (2533.4,
-2181.1) um, about 150 um apart. No routed ECO for it was run.
+2181.1) um, about 150 um apart. No routed ECO for it was run on this
+build (runs ``e1`` and ``r24`` below).
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +158,74 @@ Setup (+0.184 ns), hold (+0.097 ns at the fast corner), power (45.49 mW)
 and IR drop (0.29%) were those of ``r23``, and every project check passed.
 The worst clock pins left are three ``u_spec0`` read registers at 131.7 ps,
 which stand beside their leaf buffer, so the stage does not touch them.
+
+Run r24
+-------
+
+Run ``r24`` built de48ad2 from a clean clone with an empty build folder on
+8 threads to the end of the routed repair (``make route``, 14:43 to
+17:18), whose inputs are those of ``r23``. Its ``5_route.odb`` after the
+repair has the same MD5 digest as ``r23``'s, so the flow repeats exactly at
+this thread count. The checkout was then moved to c59052d, which adds the
+clock-pin slew stage and touches no earlier stage, and ``make signoff
+SIGNOFF_ARGS=--record`` ran the stage, the finish, the fill, the sign-off
+command and the project's checks (17:55 to 19:11). The stage buffered
+``din_q[31]`` alone, as in ``e1``, and its incremental route ended with 0
+violations.
+
+.. code-block:: text
+
+   PASS  clocks       52 of 52 items passed
+   OPEN  bench        15 of 17 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  gatesim      20 of 24 items passed
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN teq_chip (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+Every check that can be measured passes. The four open checks are the
+locked ``drift`` and ``noisy`` runs on the RTL and both netlists and the
+coverage and mutant checks that need them, all on rows of
+``signoff/pending``. Every project check passed: ``check_final.py`` (0
+failed, the ``clk_div4`` skew not judged since no register is on that
+tree), ``check_tm2.py``, ``scan_sim.py`` (6 of 6 chains), ``mbist_sim.py``,
+``reset_xsim.py`` (0 of 16 unknown), the extra bench (9 of 9 runs) and
+``power_checks.py`` (218 of 218 properties on both netlists, the two
+locked runs listed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r23``
+     - ``r24``
+   * - Clock-pin slew, typical, worst pin
+     - 154.91 ps (``u_spec1.din_q[31]``)
+     - 131.74 ps (``u_spec0.rdata[24]``)
+   * - Setup, worst of all modes
+     - +0.184 ns
+     - +0.184 ns
+   * - Hold, worst
+     - +0.096 ns
+     - +0.097 ns (func, fast)
+   * - Power over the peak window
+     - 45.48 mW
+     - 45.49 mW
+   * - IR drop, VDD / VSS
+     - 0.29% / 0.25%
+     - 0.29% (3.44 mV) / 0.25% (3.05 mV)
+   * - Core clock skew, slow / typical / fast
+     - 0.566 / 0.367 / 0.261 ns
+     - 0.567 / 0.366 / 0.261 ns
+   * - Cell area
+     - 1,635,861 um2
+     - 1,635,885 um2
+
+``runs/signoff.csv`` now holds ``r24``'s record. ``make handoff`` ran on
+this build once the sign-off command had ended (19:14 to 19:18) and
+printed ``HANDOFF: PASS 22 views``: the filled GDS (237 MB), LEF, Liberty
+and SPEF at three corners, the netlist, the SDC of every mode and the scan
+chains.
 
 Coverage and mutants on a copy
 ------------------------------

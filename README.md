@@ -11,7 +11,7 @@ clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
 <img src="runs/routed_2_2.png" width="420" alt="routed chip">
 
-The routed chip of release 2.2 (run `r23`, runs/release_2_2.rst): pads in
+The routed chip of release 2.2 (run `r24`, runs/release_2_2.rst): pads in
 green (signal), red (core supply) and yellow (I/O supply), sample macros in
 two columns at the bottom, FFT, spectrum and channel-estimate macros in two
 columns at the top, the LLR macro on the east side, and the logic in the
@@ -27,7 +27,7 @@ rerouted nets around the event counters (runs/revision_2_1.png).
 | 1.1 | e6b1707 | output stage on the core clock, a functional ECO on 1.0's routed database | run `r12`, **SIGNOFF PASS teq_chip_eco1: 31 passed** (runs/release_1_1.rst) |
 | 2.0 | ce6cd2b | release 1.1's function at 45.27 mW (goal 65.8 mW), with spare cells and IDCODE revision ties | run `r21`, **SIGNOFF PASS teq_chip: 30 passed** (runs/release_2_0.rst) |
 | 2.1 | cc5ba92 | metal-only revision of 2.0: IDCODE version 1, counters keep an event that meets a clear | run `r22`, **SIGNOFF PASS teq_chip: 30 passed** and **teq_chip_rev1: 31 passed** (runs/release_2_1.rst) |
-| 2.2 | 30bd59d | new layout of every layer: 2.1's function with three repairs | run `r23`, **SIGNOFF FAIL** on one clock-pin slew, with four checks open; not signed off (runs/release_2_2.rst) |
+| 2.2 | c59052d | new layout of every layer: 2.1's function with three repairs | run `r24`, **SIGNOFF OPEN teq_chip: 25 passed**, with bench, coverage, mutants and gatesim open on the locked vectors; not signed off (runs/release_2_2.rst) |
 
 Each earlier release is rebuilt from a clean clone of its own commit with
 `make signoff SIGNOFF_ARGS=--release`; release 2.1's scripts and patches
@@ -57,35 +57,39 @@ IDCODE alone does not tell release 2.2 from release 2.0. The outline, pads,
 macro places, supply grid, spare groups and version ties come from release
 2.0's scripts, unchanged.
 
-Release 2.2 is **not signed off**. Run `r23` built commit 97a18a9 to its filled GDS (3 h 2 min) and signed off at 30bd59d, whose changes since touch no layout input, from a
-clean clone with an empty build folder on 8 threads (`make signoff
-SIGNOFF_ARGS=--record`), and the sign-off command ended with **SIGNOFF
-FAIL**: 24 checks passed, `clocks` failed on one clock pin (154.91 ps of slew at the typical corner against 150 ps), and bench, coverage, mutants and gatesim are open on the rows of `signoff/pending`; every project check passed. The locked `drift` and `noisy` vectors hold release
-1.1's decisions, and the repaired training decodes those streams
-differently (`drift` 15 wrong bits against 8, all in its last block,
-`noisy` 1 against 25), so the two runs fail on the RTL and on both netlists.
-Coverage and mutants need every run of the bench of record to pass and are
-not measured. The locked runs, the gate-level runs on them, coverage,
-mutants and the clock-pin slew stand in `signoff/pending`, and the extra bench
-checks the current decisions on the same streams (tb/README.rst).
+Release 2.2 is **not signed off**. Run `r24` built de48ad2 from a clean
+clone with an empty build folder on 8 threads through the routed repair,
+whose database equals run `r23`'s bit for bit, and then ran `make signoff
+SIGNOFF_ARGS=--record` at c59052d, which adds the clock-pin slew stage
+(doc/floorplan.rst, Clock-pin slew) and touches no earlier stage. The
+sign-off command ended with **SIGNOFF OPEN**: 25 checks passed, including
+`clocks` (worst clock-pin slew 131.74 ps, where `r23` read 154.91 ps), and
+bench, coverage, mutants and gatesim are open on the rows of
+`signoff/pending`; every project check passed. The locked `drift` and
+`noisy` vectors hold release 1.1's decisions, and the repaired training
+decodes those streams differently (`drift` 15 wrong bits against 8, all in
+its last block, `noisy` 1 against 25), so the two runs fail on the RTL and
+on both netlists. Coverage and mutants need every run of the bench of
+record to pass and are not measured. The extra bench checks the current
+decisions on the same streams (tb/README.rst).
 
-| Target | Specification | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) | Release 2.2 (`r23`, 30bd59d) |
+| Target | Specification | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) | Release 2.2 (`r24`, c59052d) |
 | --- | --- | --- | --- | --- |
 | Iterations per data block | 5 at least | 5 | 5 | 5 |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists | 46,376 on RTL (workload) |
 | Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.469 ns | +0.469 ns | +0.184 ns (func, an FFT butterfly path) |
-| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (shift, fast) | +0.094 ns | +0.096 ns (func, fast) |
+| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (shift, fast) | +0.094 ns | +0.097 ns (func, fast) |
 | Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 | 105 of 105 | 105 of 105 |
-| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks: every item passes | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40 |
-| Clock-pin slew at typical | 150 ps at most | met, worst 103.4 ps | met, worst 103.4 ps | **154.91 ps at one pin** (`u_core.u_spec1.din_q[31]`, 1 of 11,093), open |
-| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.566 / 0.367 / 0.261 ns; adc_clk and tck within budget |
+| Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks: every item passes | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 |
+| Clock-pin slew at typical | 150 ps at most | met, worst 103.4 ps | met, worst 103.4 ps | met, worst 131.74 ps (0 of 11,093 pins over; `r23` read 154.91 ps at one pin) |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.567 / 0.366 / 0.261 ns; adc_clk and tck within budget |
 | Slew, capacitance, fanout | Liberty and SDC limits | every item passes (46 items) | every item passes (46 items) | every item passes (46 items) |
 | Core utilization | 53% | 52.5% | 52.5% | 52.4% |
 | Core aspect ratio | 1.3 at most | same outline | same outline (frozen) | 1.278, release 2.0's outline |
 | Die area (goal at RTL freeze) | 9,700,000 um2 at most | same outline | same outline (frozen) | 9,633,800 um2 |
 | Scan chains within 2% | 6 chains | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops, release 2.0's chains, 40 lockup latches; shift simulation passes on every chain | 1,829 to 1,830 flops (0.05%), 42 lockup latches; shift simulation passes on every chain |
 | Hold buffers | under 8% of cell area | 3.30% (3,259 cells) | 3.30% (3,259 cells) | 3.22% (3,181 cells) |
-| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | **45.27 mW** | **45.27 mW** | **45.48 mW** |
+| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | **45.27 mW** | **45.27 mW** | **45.49 mW** |
 | Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.27 mV) at 45.3 mW | 0.29% (3.44 mV) at 45.5 mW |
 | TM2.bR spacing | 5 um beside wide lines | 0 violations | 0 violations | 0 violations |
 | Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone |
@@ -99,10 +103,10 @@ checks the current decisions on the same streams (tb/README.rst).
 | Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid |  | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) | not a revision |
 | Masks made again | metal and vias only |  | Metal1 to Metal5 and Via1 to Via4 (doc/integration.rst) | every layer |
 
-The release 2.2 column is run `r23` (runs/release_2_2.rst): the sign-off
+The release 2.2 column is run `r24` (runs/release_2_2.rst): the sign-off
 command with `--record` and the project's checks in the same `make
-signoff`, on a build of 97a18a9 from a clean clone. The coverage and mutant
-figures of that column come from a separate run on a copy of the project
+signoff`, on a build from a clean clone. The coverage and mutant figures
+of that column come from a separate run on a copy of the project
 whose bench leaves out the two locked runs, which is no sign-off. The
 release 2.1 column is run `r22` at cc5ba92 and the release 2.0 column run
 `r21` at ce6cd2b (runs/release_2_1.rst, runs/release_2_0.rst). Releases
