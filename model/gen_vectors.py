@@ -189,6 +189,10 @@ def write_case(name, settings, directory, dump_directory=None):
     if locked_folder(directory):
         raise ValueError(f"{directory} holds locked vectors")
     result = build(settings)
+    # a register value wider than 16 bits would be written as five digits and misread by the bench
+    for address, value in result["registers"] + [(address, value) for _, address, value in result["writes"]]:
+        if not 0 <= value <= 0xFFFF:
+            raise ValueError(f"{name}: value 0x{value:x} of register 0x{address:02x} does not fit 16 bits")
     model, decoded, counters = decode(result)
     errors = int(np.sum(decoded != result["info"]))
     os.makedirs(directory, exist_ok=True)

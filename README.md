@@ -201,6 +201,14 @@ Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2 is not, and
   no clock-path slew limit, and the tree is not built to 150 ps at the slow
   corner: a probe of run `r23`'s sign-off extraction read 12 sequential clock
   pins over 150 ps there (worst 237 ps, three `u_spec0` read registers).
+- The clock-pin slew stage mends on the routed database what the tree step
+  causes: its own clock-pin buffer rule measures the distance to the leaf
+  buffer before legalization moves that buffer. A rule in the tree step
+  (flow/cts_post.tcl) needs a new layout run and was not made. The slew
+  stage, `flow/clock_balance.tcl` and `flow/eco_route.tcl` each end with
+  the same legalize, unroute, route and extract calls, which were not
+  folded into one procedure after run `r24`, since no routed run could
+  then check the change.
 - The extra bench runs on the RTL alone (`make extra-bench`), since the
   sign-off command runs an extra bench for coverage and mutants only. Its
   runs on the netlists are not made. `tb/teq_tb_extra.sv` repeats about
