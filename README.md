@@ -99,7 +99,7 @@ decisions on the same streams (tb/README.rst).
 | Bench coverage | 90% of lines and branches | 277 of 277 items | 277 of 277 items | not measured (pending); 95.8% lines, 96.3% branches on a copy without the locked misses |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 in control caught | 28 of 30 and 17 of 20 in control caught | not measured (pending); 28 of 30 and 17 of 20 in control on that copy |
 | Gate-level bench | every run on both netlists | 24 of 24 | 24 of 24, on the patched RTL's netlist and the revision's | 20 of 24; the locked drift and noisy runs fail on both netlists (pending) |
-| Cells | about 31,000 (estimate) | 78,096 logic cells | release 2.0's cells, 11 spare cells connected; 77,798 logic cells in the patched RTL's synthesis | 162,960 cells in synthesis (the sign-off's count; 162,062 in release 2.0), 122 spare groups |
+| Cells | about 31,000 (estimate) | 78,096 logic cells | release 2.0's cells, 11 spare cells connected; 77,798 logic cells in the patched RTL's synthesis | 78,593 logic cells; 162,965 cells in synthesis (the sign-off's count; 162,062 in release 2.0), 122 spare groups |
 | Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid |  | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) | not a revision |
 | Masks made again | metal and vias only |  | Metal1 to Metal5 and Via1 to Via4 (doc/integration.rst) | every layer |
 
