@@ -37,6 +37,13 @@ CASES = {
                           iterations=5, pll_gains=None, doppler_gain=None),
     "phase_past_pi": dict(seed=41, data_blocks=2, velocity=(0.0, 0.0), snr_db=28.0, taps=1, flat=True, phase=-3.0, rms=560.0,
                           iterations=5, pll_gains=None, doppler_gain=None),
+    # a first-order loop (KI 15) with a 1 kHz carrier offset, which the proportional term carries alone
+    "first_order_plus_1khz": dict(seed=42, data_blocks=2, velocity=(0.0, 0.0), snr_db=28.0, taps=1, flat=True, phase=0.7,
+                                  phase_step=0.05, carrier_offset_hz=1000.0, rms=560.0, iterations=5, pll_gains=0x00F2,
+                                  doppler_gain=None),
+    "first_order_minus_1khz": dict(seed=43, data_blocks=2, velocity=(0.0, 0.0), snr_db=28.0, taps=1, flat=True, phase=0.7,
+                                   phase_step=0.05, carrier_offset_hz=-1000.0, rms=560.0, iterations=5, pll_gains=0x00F2,
+                                   doppler_gain=None),
     "train_period_set": dict(seed=7, data_blocks=3, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15, rms=800.0,
                              iterations=3, spi_writes=[(2, TRAIN_PERIOD, 2)]),
     "train_period_lowered": dict(seed=8, data_blocks=4, velocity=(0.5, 0.5), snr_db=14.0, taps=3, spread=6.0, decay=0.15,
@@ -106,7 +113,8 @@ def build(settings):
     else:
         paths = channel.random_paths(rng, taps=settings["taps"], spread=settings["spread"], decay=settings.get("decay", 0.5))
     phase = settings["phase"] if "phase" in settings else rng.uniform(0, 2 * np.pi)
-    clean = channel.propagate(symbols, warp, paths, phase=phase)
+    clean = channel.propagate(symbols, warp, paths, phase=phase, phase_step=settings.get("phase_step", 0.0),
+                              carrier_offset_hz=settings.get("carrier_offset_hz", 0.0))
     noisy = channel.add_noise(rng, clean, settings["snr_db"])
     gain = settings["rms"] / np.sqrt(np.mean(np.abs(clean) ** 2))
     re, im = channel.quantize(noisy, gain)
@@ -227,6 +235,10 @@ def write_case(name, settings, directory, dump_directory=None):
         info.append("channel=flat, the same on every hydrophone")
     if "phase" in settings:
         info.append(f"carrier_phase_rad={settings['phase']}")
+    if "phase_step" in settings:
+        info.append(f"phase_step_rad={settings['phase_step']}")
+    if "carrier_offset_hz" in settings:
+        info.append(f"carrier_offset_hz={settings['carrier_offset_hz']:.0f}")
     info += [
         f"adc_gain={result['gain']:.3f}",
         f"samples={result['samples']}",

@@ -31,6 +31,7 @@ module fe_loop
   logic signed [16:0] error_q [4];
   logic [19:0]        theta_start_q [4];
   logic signed [15:0] omega_start_q [4];
+  logic [19:0]        theta_mid_q [4];
 
   // rotation stage
   logic               valid5_q;
@@ -149,11 +150,13 @@ module fe_loop
         error_q[h] <= 17'sd0;
         theta_start_q[h] <= 20'd0;
         omega_start_q[h] <= 16'sd0;
+        theta_mid_q[h] <= 20'd0;
       end
     end else if (load) begin
       for (int h = 0; h < 4; h++) begin
-        // a training block's second run starts a block back from the pulled-in phase
-        theta_q[h] <= rewind ? theta_start_q[h] - {omega_start_q[h][11:0], 8'd0} : theta_start_q[h];
+        // a training block's second run starts from the pulled-in phase set back by twice the advance over
+        // outputs 128 to 255, which is the advance of the locked loop over the block
+        theta_q[h] <= rewind ? {theta_mid_q[h][18:0], 1'b0} - theta_start_q[h] : theta_start_q[h];
         omega_q[h] <= omega_start_q[h];
         error_q[h] <= 17'sd0;
       end
@@ -166,6 +169,9 @@ module fe_loop
       if (in_valid) begin
         theta_q[in_h] <= theta_next;
         omega_q[in_h] <= omega_next;
+        if (in_n == 8'd128) begin
+          theta_mid_q[in_h] <= theta;
+        end
       end
       if (valid7_q) begin
         error_q[h7_q] <= error_next[16:0];

@@ -620,17 +620,31 @@ symbols to lock, and outputs taken during that transient would carry it into
 the channel estimates. The first run therefore only pulls the loop in. At its
 end ``theta_h`` and ``omega_h`` of each hydrophone's start state take
 ``theta_h(256)`` and ``omega_h(256)``, and ``A_h`` and ``rho_h`` keep their
-values. The second run starts from the phase set back over the block:
+values. Each hydrophone also keeps ``theta_h(128)``, the phase that its
+output 128 uses (the front end keeps it in every run, and only the second
+training run reads it). The second run starts from the phase set back over
+the block:
 
 .. code-block:: text
 
-   theta_h(0) = (theta_h - 256 omega_h) mod 2^20
-   omega_h(0) = omega_h
+   theta_h(0) = (2 theta_h(128) - theta_h(256)) mod 2^20
+   omega_h(0) = omega_h(256)
 
-``256 omega_h`` is the phase that the locked loop advances over the block,
-so the second run starts at output 0 with about the phase and frequency of
-the locked loop. Its outputs replace the first run's in the spec pair and go
-to the combiner's training pass. At its end ``A_h``, ``rho_h`` and
+with the first run's phases. ``theta_h(256) - theta_h(128)`` is the phase
+that the loop advanced over outputs 128 to 255, when it has locked, and twice
+that is the phase that the locked loop advances over the block: ``omega_h``
+plus the proportional term ``kp(e)`` a symbol. The second run therefore
+starts at output 0 with about the phase and frequency of the locked loop for
+every gain setting under which the loop locks within the first 128 outputs,
+a first-order loop (KI = 15) or a slow integrator included, where the
+proportional term carries part or all of a carrier offset. A loop that still
+rings at output 128 gives a less exact start. At the reset gains and a start
+within about 0.35 rad of pi, the pull-in overshoots by about 0.45 rad at
+output 128, so the second run starts up to about 0.9 rad from the carrier
+phase and is back within 0.1 rad after about 32 outputs.
+
+The second run's outputs replace the first run's in the spec pair and go to
+the combiner's training pass. At its end ``A_h``, ``rho_h`` and
 ``fe_reach`` are updated as in `End of block`_, with the first run's
 ``omega_h(256)`` in place of the second run's, and ``theta_h`` and
 ``omega_h`` keep the first run's values. The next block therefore starts
@@ -697,8 +711,8 @@ run with ``last_iter``, within the 1,100-cycle budget.
 Resets
 ~~~~~~
 
-``rst_n`` clears the start state, ``fe_reach``, the run state and all
-requests. A reset during a run abandons it without ``done``. ``start`` is
+``rst_n`` clears the start state, the kept ``theta_h(128)``, ``fe_reach``,
+the run state and all requests. A reset during a run abandons it without ``done``. ``start`` is
 ignored while ``rst_n`` is low.
 
 Ports

@@ -33,15 +33,16 @@ def time_warp(samples, velocity_start, velocity_end=None):
     return warp
 
 
-def propagate(symbols, warp, paths, offset=0.0, phase=0.0):
-    # noise-free baseband at each hydrophone, with the carrier offset of the time scaling
-    carrier_phase = 2 * np.pi * CARRIER / SAMPLE_RATE * (warp - np.arange(warp.size))
-    rotation = np.exp(1j * (carrier_phase + phase))
+def propagate(symbols, warp, paths, offset=0.0, phase=0.0, phase_step=0.0, carrier_offset_hz=0.0):
+    # noise-free baseband at each hydrophone, with the carrier offset of the time scaling and an oscillator offset;
+    # hydrophone h has the start phase phase + h phase_step
+    k = np.arange(warp.size)
+    carrier_phase = 2 * np.pi * (CARRIER * (warp - k) + carrier_offset_hz * k) / SAMPLE_RATE
     received = np.zeros((HYDROPHONES, warp.size), dtype=np.complex128)
     for h, (delays, gains) in enumerate(paths):
         for delay, gain in zip(delays, gains):
             received[h] += gain * transmitter.waveform(symbols, warp - offset - delay)
-        received[h] *= rotation
+        received[h] *= np.exp(1j * (carrier_phase + phase + h * phase_step))
     return received
 
 

@@ -81,6 +81,7 @@ class StartState:
         self.theta = 0
         self.omega = 0
         self.rho = 0
+        self.theta_mid = 0
 
     def copy(self):
         other = StartState()
@@ -118,11 +119,15 @@ def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_ite
         theta = state.theta
         omega = state.omega
         if train and not pull_in:
-            # the second training run starts a block back from the pulled-in phase
-            theta = (theta - 256 * omega) & PHASE_MASK
+            # the second training run starts from the pulled-in phase set back by twice its advance over outputs
+            # 128 to 255, the advance of the locked loop over the block
+            theta = (2 * state.theta_mid - theta) & PHASE_MASK
         step = 2 * ONE + 2 * state.rho
         error = 0
+        theta_mid = 0
         for n in range(256):
+            if n == 128:
+                theta_mid = theta
             i = position >> FRACTION
             m = (position >> 14) & 0x7F
             samples = [tap(h, i + d) for d in (-1, 0, 1, 2)]
@@ -162,6 +167,7 @@ def run(tap, block, states, pll_gains, doppler_gain, train, first_iter, last_ite
             end = state.copy()
             end.theta = theta
             end.omega = omega
+            end.theta_mid = theta_mid
             end_states.append(end)
     result = dict(outputs=outputs, window_error=clamped and (first_iter or train) and not pull_in)
     if last_iter or pull_in:

@@ -150,7 +150,7 @@ class Receiver:
     def training(self, block):
         pull_in = self._front_end(block, True, True, False, pull_in=True)
         pulled_in = [(state.theta, state.omega) for state in self.states]
-        # the second run starts a block back from the pulled-in phase and keeps it for the next block
+        # the second run starts a block back from the pulled-in phase, and the next block from the pulled-in state
         result = self._front_end(block, True, True, True)
         next_state = [(state.position, state.theta, state.omega, state.rho) for state in self.states]
         spectra, exponents = _spectra(result["outputs"])

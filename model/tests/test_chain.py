@@ -57,7 +57,8 @@ def committed(name):
     return files
 
 
-@pytest.mark.parametrize("name", ["phase_near_pi", "train_period_overdue", "drift_2_2", "noisy_2_2"])
+@pytest.mark.parametrize("name", ["phase_near_pi", "train_period_overdue", "drift_2_2", "noisy_2_2", "first_order_plus_1khz",
+                                  "first_order_minus_1khz"])
 def test_committed_case_matches_generator(name):
     assert generated(name) == committed(name)
 
@@ -185,3 +186,14 @@ def test_moved_syncs_leave_the_front_end_outputs_unchanged():
         outputs.append([r["front_end"] for entry in model.log[1:] for r in entry["results"]])
     for a, b in zip(*outputs):
         assert np.array_equal(a, b)
+
+
+@pytest.mark.parametrize("name", ["first_order_plus_1khz", "first_order_minus_1khz"])
+def test_first_order_loop_decodes_a_carrier_offset(name):
+    # KI 15 leaves omega at 0, so the second training run must start from the advance that kp gives
+    result = gen_vectors.build(gen_vectors.CASES[name])
+    model, decoded, counters = gen_vectors.decode(result)
+    assert np.array_equal(decoded, result["info"])
+    assert counters["blocks"] == 2 and counters["window_errors"] == 0
+    pulled_in = model.log[0]["training"]["pulled_in"]
+    assert np.all(pulled_in[:, 1] == 0)

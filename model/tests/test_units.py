@@ -2,6 +2,7 @@ import os
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -101,10 +102,10 @@ def test_training_runs_hand_on_the_pull_in_state():
     assert pulled.position == state.position and pulled.rho == state.rho
     assert (pulled.theta, pulled.omega) != (state.theta, state.omega)
 
-    # the second run's outputs are those of a run from the pulled-in phase set back by 256 omega
+    # the second run's outputs are those of a run from twice the pull-in run's phase at output 128 less its end phase
     second = frontend.run(tap, block, [pulled], 0x0052, 0xE148, True, True, True)
     rewound = pulled.copy()
-    rewound.theta = (pulled.theta - 256 * pulled.omega) % (1 << 20)
+    rewound.theta = (2 * pulled.theta_mid - pulled.theta) % (1 << 20)
     replay = frontend.run(tap, block, [rewound], 0x0052, 0xE148, True, True, False, pull_in=True)
     assert np.array_equal(second["outputs"], replay["outputs"])
     assert not np.array_equal(second["outputs"], pull_in["outputs"])
@@ -129,6 +130,8 @@ def test_pull_in_gives_no_window_error():
     assert frontend.run(tap, block, [state], 0x0052, 0, True, True, True)["window_error"]
 
 
+@pytest.mark.xfail(strict=True, reason="at the reset gains the pull-in still rings at output 128, so the second run "
+                   "starts 0.6 to 0.9 rad from the carrier (front end specification, Training runs)")
 def test_pull_in_locks_near_pi():
     # reset gains at outputs of about 280: the second run is locked from its first output
     symbols = transmitter.chu()

@@ -204,14 +204,15 @@ def farrow(m, xm1, x0, x1, x2):
 
 
 def new_state():
-    return dict(hyd=[dict(A_int=0, A_frac=0, theta=0, omega=0, rho=0) for _ in range(4)], reach=0)
+    return dict(hyd=[dict(A_int=0, A_frac=0, theta=0, omega=0, rho=0, theta_mid=0) for _ in range(4)], reach=0)
 
 
 def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains, doppler_gain, pull_in=False):
     """ring[h][r] = (re, im). Returns (outputs[h][n] = (re, im), window_error).
 
-    The start state takes the end state on last_iter and the end phase and frequency on pull_in. A training run
-    with pull_in low starts 256 omega back from the stored phase and keeps the stored phase and frequency.
+    The start state takes the end state on last_iter and the end phase and frequency on pull_in. Every run keeps
+    the phase of its output 128 as theta_mid. A training run with pull_in low starts from 2 theta_mid - theta of
+    the stored state, with the stored frequency, and keeps the stored phase and frequency.
     """
     kp_shift = pll_gains & 15
     ki_shift = (pll_gains >> 4) & 15
@@ -232,7 +233,7 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
             p = 0
         theta, omega, error = s['theta'], s['omega'], 0
         if train and not pull_in:
-            theta = (theta - 256 * omega) % (1 << 20)
+            theta = (2 * s['theta_mid'] - theta) % (1 << 20)
         rows = []
         for n in range(256):
             i = p >> FRACTION
@@ -245,6 +246,8 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
                     taps.append(ring[h][(start + o) % 1024])
             u_re = farrow(m, *[t[0] for t in taps])
             u_im = farrow(m, *[t[1] for t in taps])
+            if n == 128:
+                theta_mid = theta
             c, sn = sine_cosine(theta)
             y_re = rnd(u_re * c + u_im * sn, 11)
             y_im = rnd(u_im * c - u_re * sn, 11)
@@ -262,6 +265,7 @@ def fe_run(ring, blk, state, train, first_iter, last_iter, llr_words, pll_gains,
             error = y_im * d[0] - y_re * d[1]
             p += (1 << 22) + 2 * s['rho']
         outputs.append(rows)
+        s['theta_mid'] = theta_mid
         if train and not pull_in:
             theta, omega = s['theta'], s['omega']
         ends.append((p, theta, omega))

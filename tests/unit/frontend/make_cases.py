@@ -194,6 +194,26 @@ def pullin_case():
     write_case('pullin', hyd, syncs, gaps, runs, [], params, info)
 
 
+def first_order_case():
+    """Training blocks under a first-order loop and a 1 kHz carrier offset, which the proportional term carries."""
+    rng = np.random.default_rng(17)
+    f_offset = 1.0e3 / 960e3
+    blocks = [chu_symbols(), qpsk_block(rng)[0], chu_symbols(), chu_symbols()]
+    hyd, syncs = synthesize(blocks, 1.0, f_offset, gains=[1.0, 0.9, 1.1, 0.95],
+                            phases=[3.1, -3.0, 1.6, -0.4], amplitude=560, snr_db=28, preroll=40,
+                            tail=514, rng=rng)
+    total = len(hyd[0][0])
+    gaps = [int(rng.integers(119, 122)) for _ in range(total)]
+    gaps[0] = 20
+    pull_in, second, data = (1, 1, 1, 0), (0, 1, 1, 1), (0, 0, 1, 1)
+    runs = [pull_in, second, data, pull_in, second, pull_in, second]
+    # KP = 1 keeps the static lag of the first-order loop near 0.15 rad, well inside the lock figure
+    params = dict(pll_gains=0x00F1, doppler_gain=0, sync_tolerance=4)
+    info = dict(blocks=4, alpha=1.0, f_offset=f_offset, seed=17, snr_db=28, doppler_gain=0,
+                syncs=' '.join(map(str, syncs)))
+    write_case('first_order', hyd, syncs, gaps, runs, [], params, info)
+
+
 class Steps:
     def __init__(self):
         self.words = []
@@ -284,6 +304,7 @@ if __name__ == '__main__':
     doppler_case()
     drift_case()
     pullin_case()
+    first_order_case()
     samp_case()
     adc_case()
     print('cases written to', os.path.normpath(CASES))

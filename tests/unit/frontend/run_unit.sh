@@ -30,7 +30,10 @@ python3 tests/unit/frontend/make_cases.py "$CASES"
 python3 tests/unit/frontend/check_adc.py "$BUILD"
 "$BUILD/obj_tb_samp_top/tb_samp_top" +case="$CASES/samp" +log="$BUILD/samp.log" > /dev/null
 python3 tests/unit/frontend/check_samp.py "$BUILD/samp.log"
-for case in doppler drift pullin; do
+# every case runs, and the script fails at the end if any of them failed
+status=0
+for case in doppler drift pullin first_order; do
   "$BUILD/obj_tb_fe_top/tb_fe_top" +case="$CASES/$case" +log="$BUILD/fe_$case.log" > /dev/null
-  python3 tests/unit/frontend/check_fe.py "$CASES/$case" "$BUILD/fe_$case.log"
+  python3 tests/unit/frontend/check_fe.py "$CASES/$case" "$BUILD/fe_$case.log" || { echo "FAIL fe case $case"; status=1; }
 done
+exit $status
