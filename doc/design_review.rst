@@ -469,33 +469,36 @@ fix.
      - the bench patch's clears at the three offsets, on the patched RTL
        and the revision's netlist
    * - U1
-     - The rewind uses the frequency word alone. With KI = 15 the word stays
+     - The rewind used the frequency word alone. With KI = 15 the word stays
        0, so at a 1 kHz carrier offset the first-order loop locks with a
-       lag and the second run starts about 3.1 rad from the carrier phase,
-       and slow integrators (KI = 8 to 10) leave 1.8 to 2.7 rad on the first
-       training block.
+       lag and the second run started about 3.35 rad from the carrier phase,
+       and a slow integrator left the share that the proportional term
+       carried.
      - serious, at gains other than the reset values
-     - No change. The model at a 1 kHz offset of either sign (flat channel,
-       28 dB, three data blocks, start phases 0, 1 and 2 rad) decodes with
-       wrong bits at every one of the six points with PLL_GAINS 0x00F2 and
-       0x0082, both before and after the change, so those settings did not
-       serve such an offset before either. The pull-in statement of the front end
-       specification (Registers) is made for the reset gains.
-     - scratch runs of the model at 397c51a and 1ff2985; the cases
-       ``phase_near_pi`` and ``phase_past_pi`` at the reset gains
+     - The second run starts from ``2 theta_h(128) - theta_h(256)`` of the
+       pull-in run, the loop's advance over outputs 128 to 255 taken twice
+       (front end specification, Training runs). In the model at 1 kHz of
+       either sign (flat channel, 28 dB, start phases within 1.2 rad, 20
+       streams a setting), KP 0 to 3 with KI 15, KP 0 with KI 7 to 9, KP 1
+       with KI 8 and 9 and the reset gains decode every stream.
+     - ``first_order_plus_1khz`` and ``first_order_minus_1khz`` (model and
+       extra bench), the unit case ``first_order``
    * - U2
-     - The rewind multiplies the frequency error left at the end of the
-       pull-in run by 256, so the second run starts 0.12 to 0.22 rad off at
-       28 dB, where a locked periodic training block used to start about
-       0.05 rad off.
+     - A set-back from the loop's advance over outputs 128 to 255 is only as
+       good as the lock at output 128. At the reset gains from within about
+       0.35 rad of pi the pull-in still overshoots by about 0.45 rad there,
+       so the second run starts 0.6 to 0.9 rad off (0.04 to 0.14 rad with
+       the frequency word alone). At PLL_GAINS 0x0072 from the same phases
+       it starts 0.1 to 0.22 rad off (0.57 to 1.45 rad before).
      - minor
-     - No change. The loop takes up that error within the first symbols of
-       the second run, and the next block starts from the first run's state.
-       With the model, the phase and schedule cases decode with 0 wrong
-       bits, ``noisy`` with 1 against 25 before, and ``drift`` with 15
-       against 8, all 15 in its last block, which the bounded wait ends
-       with the taps beyond its last sample read as zero.
-     - the model's cases; the extra bench's decoding runs
+     - No change. The second run's loop is back within 0.1 rad after about
+       32 outputs, and the next block starts from the first run's state.
+       The phase cases decode with 0 wrong bits. Over 24 to 30 streams of
+       the ``drift``, ``noisy`` and ``workload`` settings the model loses
+       fewer bits in total than with the frequency word alone (7,193, 1,023
+       and 3 against 8,409, 1,209 and 67).
+     - the model test of the lock near pi and the unit case ``pullin``
+       fail and are listed in the README
    * - U3
      - "``first_iter`` or ``train`` high and ``pull_in`` low" reads two
        ways, and ``first_iter`` is not stated for a training block, so

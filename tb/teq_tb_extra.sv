@@ -117,6 +117,7 @@ module teq_tb_extra;
   int info_expect_last_iter = -1;
   int info_bit_errors = -1;
   real info_carrier_phase = 0.0;
+  real info_carrier_offset_hz = 0.0;
 
   // host writes while the case runs, each after the last nibble of an output block counted from 1
   int spi_write_block [$];
@@ -148,6 +149,11 @@ module teq_tb_extra;
 
   localparam int OUTPUT_TIMEOUT_CYCLES = 2 * BLOCK_CYCLES;
   localparam real HALF_PI = 1.5707963;
+
+  // 500 Hz advances the carrier by about 1.7 rad over a block, which the second training run's start must
+  // take from the proportional term when the integrator is off.
+  localparam real FIRST_ORDER_OFFSET_HZ = 500.0;
+  localparam logic [3:0] KI_OFF = 4'hF;
 
   always @(posedge clk) begin
     cycles++;
@@ -303,6 +309,7 @@ module teq_tb_extra;
     info_expect_last_iter = -1;
     info_bit_errors = -1;
     info_carrier_phase = 0.0;
+    info_carrier_offset_hz = 0.0;
     spi_write_block = {};
     spi_write_address = {};
     spi_write_data = {};
@@ -357,6 +364,8 @@ module teq_tb_extra;
           info_bit_errors = value;
         end else if (key == "carrier_phase_rad") begin
           info_carrier_phase = text.atoreal();
+        end else if (key == "carrier_offset_hz") begin
+          info_carrier_offset_hz = text.atoreal();
         end else if (key == "spi_writes") begin
           if (!read_writes(text)) begin
             fail($sformatf("malformed vectors: %s gives spi_writes=%s", path, text));
@@ -1077,6 +1086,25 @@ module teq_tb_extra;
     u_spi.expect_value(ADDR_PLL_GAINS, register_reset(ADDR_PLL_GAINS), $sformatf("PLL_GAINS in %s", case_name));
   endtask
 
+  // A first-order case runs the loop without its integrator against a carrier offset, so the proportional term
+  // alone carries the offset, and its out.mem must hold the transmitted bits.
+  task automatic expect_first_order_case();
+    logic [15:0] gains;
+    if (info_bit_errors != 0) begin
+      fail($sformatf("vectors of %s: info.txt gives transmitted_bit_errors=%0d, the run needs 0", case_name,
+                     info_bit_errors));
+    end
+    if (info_carrier_offset_hz < FIRST_ORDER_OFFSET_HZ && info_carrier_offset_hz > -FIRST_ORDER_OFFSET_HZ) begin
+      fail($sformatf("vectors of %s: info.txt gives carrier_offset_hz=%0.1f, the run needs %0.0f or more in magnitude",
+                     case_name, info_carrier_offset_hz, FIRST_ORDER_OFFSET_HZ));
+    end
+    u_spi.read(ADDR_PLL_GAINS, gains);
+    if (gains[7:4] !== KI_OFF) begin
+      fail($sformatf("PLL_GAINS in %s: reads 0x%04h, KI %0d, the run needs KI %0d", case_name, gains, gains[7:4],
+                     KI_OFF));
+    end
+  endtask
+
   // tests
 
   task automatic test_decode(input string name);
@@ -1089,6 +1117,8 @@ module teq_tb_extra;
     program_case();
     if (test == "phase") begin
       expect_phase_case();
+    end else if (test == "first_order") begin
+      expect_first_order_case();
     end
     u_spi.write(ADDR_CONTROL, CONTROL_RUN);
     for (int block = 0; block < block_count; block++) begin
@@ -1371,7 +1401,8 @@ module teq_tb_extra;
       clear_adc_timeouts();
     end else if (test == "overiterate") begin
       test_decode(test);
-    end else if (test == "drift" || test == "noisy" || test == "phase" || test == "train_period" || test == "zero_taps") begin
+    end else if (test == "drift" || test == "noisy" || test == "phase" || test == "first_order"
+               || test == "train_period" || test == "zero_taps") begin
       test_cases();
     end else if (test == "bist_take") begin
       test_bist_take();
