@@ -58,11 +58,11 @@ CASES = {
                       iterations=3, sync_tolerance=15, sync_moves={1: -15, 2: -15}, tail_samples=15),
 }
 
-# folders with release 1.1's vectors, which the generator only compares
+# locked folders, which the generator only compares
 LOCKED = ("workload", "saturated", "backtoback", "drift", "noisy", "overiterate")
 STREAM_FILES = ("adc.mem", "regs.mem")
 
-# the drift and noisy streams with this chain's decisions
+# the drift and noisy streams again, in folders that the extra bench reads
 CASES["drift_2_2"] = dict(CASES["drift"])
 CASES["noisy_2_2"] = dict(CASES["noisy"])
 

@@ -65,16 +65,10 @@ def test_committed_case_matches_generator(name):
 
 @pytest.mark.parametrize("name", gen_vectors.LOCKED)
 def test_locked_case_keeps_its_stream(name):
-    # release 1.1's decisions for drift and noisy are not this chain's, which drift_2_2 and noisy_2_2 hold
     fresh, locked = generated(name), committed(name)
     for file in gen_vectors.STREAM_FILES:
         assert fresh[file] == locked[file], file
-    if name in ("drift", "noisy"):
-        twin = committed(name + "_2_2")
-        for file in gen_vectors.STREAM_FILES:
-            assert twin[file] == locked[file], file
-    else:
-        assert fresh == locked
+    assert fresh == locked
 
 
 def test_generator_leaves_locked_folders_alone():
