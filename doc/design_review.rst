@@ -485,20 +485,29 @@ fix.
        extra bench), the unit case ``first_order``
    * - U2
      - A set-back from the loop's advance over outputs 128 to 255 is only as
-       good as the lock at output 128. At the reset gains from within about
-       0.35 rad of pi the pull-in still overshoots by about 0.45 rad there,
-       so the second run starts 0.6 to 0.9 rad off (0.04 to 0.14 rad with
-       the frequency word alone). At PLL_GAINS 0x0072 from the same phases
-       it starts 0.1 to 0.22 rad off (0.57 to 1.45 rad before).
+       good as the lock at output 128, and a loop still ringing there starts
+       the second run off by about twice its error. At the reset gains,
+       outputs of about 280 and up to 1 kHz of carrier offset, the second
+       run starts more than 0.1 rad off from start phases beyond 0.6 to
+       0.9 rad with no offset and beyond 0.2 to 1.3 rad at 1 kHz, by up to
+       0.89 rad with no offset (from 3.1 rad) and 1.08 rad at 1 kHz. From
+       2.8 rad to pi it starts 0.61 to 1.08 rad off, where the frequency
+       word alone gave 0.01 to 0.24 rad. At PLL_GAINS 0x0072 with no offset
+       from the same phases it starts 0.04 to 0.23 rad off (1.12 to
+       1.49 rad with the frequency word alone). Front end model, training
+       block without noise, start phases 0.1 rad apart.
      - minor
-     - No change. The second run's loop is back within 0.1 rad after about
-       32 outputs, and the next block starts from the first run's state.
-       The phase cases decode with 0 wrong bits. Over 24 to 30 streams of
-       the ``drift``, ``noisy`` and ``workload`` settings the model loses
-       fewer bits in total than with the frequency word alone (7,193, 1,023
-       and 3 against 8,409, 1,209 and 67).
-     - the model test of the lock near pi and the unit case ``pullin``
-       fail and are listed in the README
+     - No change. From start phases within 2.4 rad the second run's outputs
+       are back within 0.1 rad by output 25; from 2.5 rad to pi they stay
+       more than 0.1 rad off up to output 27 at some phases and up to
+       outputs 64 to 120 at others, with a ring of up to 0.18 rad after
+       output 32. The next block starts from the first run's state. The
+       phase cases decode with 0 wrong bits. Over 24 to 30 streams of the
+       ``drift``, ``noisy`` and ``workload`` settings the model loses fewer
+       bits in total than with the frequency word alone (7,193, 1,023 and 3
+       against 8,409, 1,209 and 67).
+     - the model test of the lock near pi and the unit case ``pullin``,
+       which fail and are listed in the README's open items
    * - U3
      - "``first_iter`` or ``train`` high and ``pull_in`` low" reads two
        ways, and ``first_iter`` is not stated for a training block, so

@@ -630,18 +630,26 @@ the block:
    theta_h(0) = (2 theta_h(128) - theta_h(256)) mod 2^20
    omega_h(0) = omega_h(256)
 
-with the first run's phases. ``theta_h(256) - theta_h(128)`` is the phase
-that the loop advanced over outputs 128 to 255, when it has locked, and twice
-that is the phase that the locked loop advances over the block: ``omega_h``
-plus the proportional term ``kp(e)`` a symbol. The second run therefore
-starts at output 0 with about the phase and frequency of the locked loop for
-every gain setting under which the loop locks within the first 128 outputs,
-a first-order loop (KI = 15) or a slow integrator included, where the
-proportional term carries part or all of a carrier offset. A loop that still
-rings at output 128 gives a less exact start. At the reset gains and a start
-within about 0.35 rad of pi, the pull-in overshoots by about 0.45 rad at
-output 128, so the second run starts up to about 0.9 rad from the carrier
-phase and is back within 0.1 rad after about 32 outputs.
+with the first run's phases. ``theta_h(256) - theta_h(128)`` is the phase that
+the loop advanced over outputs 128 to 255, when it has locked, and twice that
+is the phase that the locked loop advances over the block: ``omega_h`` plus
+the proportional term ``kp(e)`` a symbol. The second run therefore starts at
+output 0 with about the phase and frequency of the locked loop for every gain
+setting under which the loop locks within the first 128 outputs, a first-order
+loop (KI = 15) or a slow integrator included, where the proportional term
+carries part or all of a carrier offset. A loop that still rings at output 128
+gives a less exact start, off by about twice its error there. At the reset
+gains, outputs of about 280 and carrier offsets up to 1 kHz (see
+`Registers`_), the second run starts more than 0.1 rad from the carrier phase
+from start phases beyond 0.6 to 0.9 rad with no offset, and beyond 0.2 to 1.3
+rad at 1 kHz, depending on the signs of the offset and the phase. The start
+error grows with the start phase, to 0.89 rad from 3.1 rad with no offset and
+1.08 rad at most at 1 kHz. From start phases within 2.4 rad the outputs are
+back within 0.1 rad by output 25. From 2.5 rad to pi they stay more than 0.1
+rad off up to output 27 at some phases and up to outputs 64 to 120 at others,
+and ring by up to 0.18 rad after output 32. These figures are the project's
+front end model's for a training block without noise, at start phases 0.1 rad
+apart.
 
 The second run's outputs replace the first run's in the spec pair and go to
 the combiner's training pass. At its end ``A_h``, ``rho_h`` and

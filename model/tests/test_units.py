@@ -131,7 +131,8 @@ def test_pull_in_gives_no_window_error():
 
 
 @pytest.mark.xfail(strict=True, reason="at the reset gains the pull-in still rings at output 128, so the second run "
-                   "starts 0.6 to 0.9 rad from the carrier (front end specification, Training runs)")
+                   "starts 0.61 rad (from 2.8 rad) and 0.81 rad (from -3.0 rad) from the carrier (front end specification, "
+                   "Training runs)")
 def test_pull_in_locks_near_pi():
     # reset gains at outputs of about 280: the second run is locked from its first output
     symbols = transmitter.chu()
