@@ -489,13 +489,14 @@ fix.
        the second run off by about twice its error. At the reset gains,
        outputs of about 280 and up to 1 kHz of carrier offset, the second
        run starts more than 0.1 rad off from start phases beyond 0.6 to
-       0.9 rad with no offset and beyond 0.2 to 1.3 rad at 1 kHz, by up to
+       0.8 rad with no offset and beyond 0.2 to 1.3 rad at 1 kHz, by up to
        0.89 rad with no offset (from 3.1 rad) and 1.08 rad at 1 kHz. From
        2.8 rad to pi it starts 0.61 to 1.08 rad off, where the frequency
        word alone gave 0.01 to 0.24 rad. At PLL_GAINS 0x0072 with no offset
        from the same phases it starts 0.04 to 0.23 rad off (1.12 to
        1.49 rad with the frequency word alone). Front end model, training
-       block without noise, start phases 0.1 rad apart.
+       block without noise, start phases 0.1 rad apart
+       (``model/start_error.py``).
      - minor
      - No change. From start phases within 2.4 rad the second run's outputs
        are back within 0.1 rad by output 25; from 2.5 rad to pi they stay

@@ -641,7 +641,7 @@ carries part or all of a carrier offset. A loop that still rings at output 128
 gives a less exact start, off by about twice its error there. At the reset
 gains, outputs of about 280 and carrier offsets up to 1 kHz (see
 `Registers`_), the second run starts more than 0.1 rad from the carrier phase
-from start phases beyond 0.6 to 0.9 rad with no offset, and beyond 0.2 to 1.3
+from start phases beyond 0.6 to 0.8 rad with no offset, and beyond 0.2 to 1.3
 rad at 1 kHz, depending on the signs of the offset and the phase. The start
 error grows with the start phase, to 0.89 rad from 3.1 rad with no offset and
 1.08 rad at most at 1 kHz. From start phases within 2.4 rad the outputs are
