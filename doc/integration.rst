@@ -398,8 +398,7 @@ identifier without the backslashes, for example
 ``scan/pins.txt`` names the test controls (``scan_en``, the TEST_MODE
 instruction, the shift clocks) and has one row per chain with its name,
 scan input, scan output, flop count and lockup latch count. The chains of
-release 2.2 (runs ``r23`` and ``r24``, whose placement is the same) are
-below. The spare flops are in no chain.
+release 2.2 (run ``r25``) are below. The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -412,32 +411,32 @@ below. The spare flops are in no chain.
    * - 0
      - ``adc_data[0]``
      - ``out_data[0]``
-     - 1,829
-     - 32
+     - 1,842
+     - 30
    * - 1
      - ``adc_data[1]``
      - ``out_data[1]``
-     - 1,829
+     - 1,842
      - 6
    * - 2
      - ``adc_data[2]``
      - ``out_data[2]``
-     - 1,830
-     - 4
+     - 1,842
+     - 2
    * - 3
      - ``adc_data[3]``
      - ``out_data[3]``
-     - 1,829
+     - 1,842
      - 0
    * - 4
      - ``adc_data[4]``
      - ``out_valid``
-     - 1,829
+     - 1,842
      - 0
    * - 5
      - ``adc_data[5]``
      - ``out_start``
-     - 1,830
+     - 1,842
      - 0
 
 The TAP's flops are on ``tck`` and are not in the chains.
@@ -456,28 +455,28 @@ supply. The grid is described in the power grid specification.
 The limit is a static drop of 2% per rail at 1.25 times the power of the
 peak workload (five back-to-back iterations while the next block streams
 in), which is 1.6% at the workload's own power. Sign-off of release 2.2's
-run ``r24`` measured that power on the final netlist as 45.49 mW at the
+run ``r25`` measured that power on the final netlist as 45.54 mW at the
 typical corner, and a static drop with each rail fed only at its six pads:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Run ``r24``, at the peak workload power
+     - Run ``r25``, at the peak workload power
      - At 1.25 times that power (linear)
      - Limit at 1.25 times
    * - ``VDD``
-     - 0.29% (3.44 mV)
-     - 0.36% (4.30 mV)
+     - 0.36% (4.28 mV)
+     - 0.45% (5.35 mV)
      - 2% (24 mV)
    * - ``VSS``
-     - 0.25% (3.05 mV)
-     - 0.32% (3.81 mV)
+     - 0.33% (4.0 mV)
+     - 0.42% (5.0 mV)
      - 2% (24 mV)
 
-The figures at 1.25 times scale those of run ``r24``, since static drop is
+The figures at 1.25 times scale those of run ``r25``, since static drop is
 linear in current.
-The pads' own current (3.6 mW in run ``r24``) is left out, and ``IOVDD`` and
+The pads' own current (3.6 mW in run ``r25``) is left out, and ``IOVDD`` and
 ``IOVSS`` were not analysed because they feed no core cell. The drop of the
 package and board adds to these figures.
 

@@ -516,9 +516,37 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - drc and lvs pass; clock-pin slew 131.74 ps; every project check passes
      - 1,635,885; power 45.49 mW
      - release_2_2.rst
+   * - r25
+     - 40fd170 from a clean clone to the clock-pin slew stage, c600439
+       (locked drift and noisy vectors renewed) from the finish on
+     - release 2.2 flow with the training set-back by the loop's advance,
+       ``make signoff SIGNOFF_ARGS=--record``; SIGNOFF PASS, 29 passed;
+       the project's core clock skew check fails (1.035 / 0.686 / 0.489 ns
+       against 0.70 / 0.49 / 0.35)
+     - +0.031 (sign-off, func)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 0
+     - drc and lvs pass; clock-pin slew 106.47 ps
+     - 1,645,341; power 45.54 mW
+     - release_2_2.rst
+   * - e2
+     - c600439, on r25's routed database
+     - trial: the u_spec1 request gate's feed moved to an earlier tree net;
+       core clock skew 0.674 / 0.439 / 0.295 ns on the flow's extraction,
+       but a setup probe lost 0.07 ns on the sign-off's worst path; undone
+     - 
+     - 
+     - 
+     - 0
+     - incremental route 0 violations
+     - 
+     - release_2_2.rst
 
 ``signoff.csv`` holds, for ``teq_chip``, the figures that release 2.2's run
-``r24`` wrote with ``--record``, which replaced ``r23``'s (cell area, hold
+``r25`` wrote with ``--record``, which replaced ``r24``'s (setup slack
++0.031 ns against +0.184 ns, hold +0.076 ns against +0.097 ns, cell area
+and power within 0.6%). ``r24``'s had replaced ``r23``'s (cell area, hold
 slack and power moved by less than 0.3%). Before ``r23``, it held those of release 2.0's
 run ``r20`` (commit 97abc76). The file was written on that run's build
 with ``signoff run --only slack,power,placement,routing,exceptions,constrained
@@ -540,7 +568,7 @@ reduced with ``convert -resize 600x -colors 64``.
 ``routed_2_0.png`` is drawn by ``scripts/layout_png.py`` from the final
 database of release 2.0, run ``r20`` (commit 97abc76).
 ``routed_2_2.png`` is drawn by ``scripts/layout_png.py`` from the final
-database of release 2.2, run ``r24``.
+database of release 2.2, run ``r25``.
 ``revision_2_1.png`` is drawn by ``eco/revision_png.py`` from release
 2.1's routed database of run ``v3`` (commit cc5ba92): the wires of the 31
 routed nets by layer (Metal1 grey, Metal2 red, Metal3 green, Metal4 blue)

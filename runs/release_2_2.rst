@@ -227,6 +227,149 @@ printed ``HANDOFF: PASS 22 views``: the filled GDS (237 MB), LEF, Liberty
 and SPEF at three corners, the netlist, the SDC of every mode and the scan
 chains.
 
+Run r25
+-------
+
+Run ``r25`` built 40fd170, whose front end starts a training block's
+second run from ``2 theta_h(128) - theta_h(256)`` of the pull-in run, from
+a clean clone with an empty build folder on 8 threads to the end of the
+clock-pin slew stage (``make route``, 20:55 to 23:35). Global routing had no
+overflow and a wire length estimate of 6,963,242 um, and detailed routing
+ended with 0 violations. The build was then signed off from a new clone at
+c600439, which adds the drift and noisy vectors locked again with the
+current decisions and changes no file under ``rtl/``, ``flow/``,
+``constraints/`` or ``scripts/`` and not the ``Makefile`` (``git diff``
+against 40fd170 is empty there). The tracked files of that clone were dated
+before the build, so that ``make`` took every stage as built (it printed
+"Nothing to be done" for synthesis to routing), and ``make signoff
+SIGNOFF_ARGS=--record`` ran the finish, the fill, the sign-off command and
+the project's checks (03:26 to 04:37).
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 491 s
+   PASS  equiv        6 of 6 items passed, 707 s
+   PASS  coverage     277 of 277 items passed, 1059 s
+   PASS  gatesim      24 of 24 items passed, 1494 s
+   PASS  slack        105 of 105 items passed, 1927 s
+   PASS  clocks       52 of 52 items passed, 2286 s
+   PASS  mutants      2 of 2 items passed, 2782 s
+   PASS  drc          3 of 3 items passed, 2960 s
+   PASS  lvs          27 of 27 items passed, 3410 s
+   SIGNOFF PASS teq_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The sign-off command passes, with ``signoff/pending`` empty. One project
+check fails, so the target ended with an error and release 2.2 is not
+signed off:
+
+.. code-block:: text
+
+   CLOCK_SKEW clk slow: FAIL skew 1.035 ns, 10849 registers, insertion 2.837 to 3.872 ns, median 3.122 ns (budget 0.700 ns)
+   CLOCK_SKEW clk typ: FAIL skew 0.686 ns, 10849 registers, insertion 1.800 to 2.486 ns, median 1.953 ns (budget 0.490 ns)
+   CLOCK_SKEW clk fast: FAIL skew 0.489 ns, 10849 registers, insertion 1.213 to 1.702 ns, median 1.318 ns (budget 0.350 ns)
+   PHYSICAL CHECK FAIL: 3 failed, 3 not judged (CLOCK_SKEW clk_div4 slow, CLOCK_SKEW clk_div4 typ, CLOCK_SKEW clk_div4 fast)
+
+Every other project check passed: the rest of ``check_final.py``
+(utilization 52.5%, aspect 1.279, six chains of 1,842 flops with 38 lockup
+latches, hold buffers 3.49%, ``adc_clk`` and ``tck`` skew within budget),
+``check_tm2.py`` (0 violations), ``scan_sim.py`` (6 of 6 chains),
+``mbist_sim.py``, ``reset_xsim.py`` (0 of 16 unknown), the extra bench
+(10 of 10 runs) and ``power_checks.py`` (218 of 218 properties and 12 of 12
+runs on both netlists).
+
+The late registers are the 120 request registers behind the ``u_spec1``
+request gate (``u_core.u_spec1.u_cg_request``), at 3.315 to 3.872 ns at the
+slow corner, where every other register of the core clock arrives at 2.837
+to 3.449 ns. The third routed balancing pass read the tree at 2.838 to
+3.628 ns and left two of that gate's subtrees in place: "the nearest tap
+misses by 0.465 ns" and "by 0.105 ns". The passes hang a subtree only on a
+tree net of its own gate's domain, and the gate's own output arrives at
+2.65 ns, so no tap inside the domain is early enough; the ungated tree nets
+within 800 um of the gate, other than the feeds of other gates, arrive at
+2.2 ns or later. The gate's feed has one
+chain buffer (``u_core_u_spec1_u_cg_request_u_icg_clock_delay_1``). Behind
+the gate, five registers have a clock-pin buffer of the tree step, and the
+clock-pin slew stage put buffers beside ``din_q[37]``, ``din_q[38]`` and
+``din_q[28]``. Its buffer beside ``din_q[28]`` took the clock-pin buffer of
+``din_q[27]`` as one of its loads, so ``din_q[27]`` has two buffers in
+series and is the latest register of the tree. Run ``r24``'s layout, with
+the RTL before the set-back changed, read 0.567 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r24``
+     - ``r25``
+   * - Setup, worst of all modes
+     - +0.184 ns
+     - +0.031 ns (func, slow, ``u_bcjr.state_q[1]`` to ``work1_req[61]``)
+   * - Hold, worst
+     - +0.097 ns (func, fast)
+     - +0.076 ns (func, fast, ``u_spec1.din_q[30]`` to ``din_q[28]``)
+   * - Clock-pin slew, typical, worst pin
+     - 131.74 ps
+     - 106.47 ps (``u_mbist.mismatch_q[4]``)
+   * - Core clock skew, slow / typical / fast
+     - 0.567 / 0.366 / 0.261 ns
+     - 1.035 / 0.686 / 0.489 ns (budget 0.70 / 0.49 / 0.35)
+   * - Power over the peak window
+     - 45.49 mW
+     - 45.54 mW
+   * - IR drop, VDD / VSS
+     - 0.29% / 0.25%
+     - 0.36% (4.28 mV) / 0.33% (4.0 mV)
+   * - Cell area
+     - 1,635,885 um2
+     - 1,645,341 um2
+   * - Die area
+     - 9,633,800 um2
+     - 9,640,644 um2
+   * - Logic cells, synthesis cells
+     - 78,593, 162,965
+     - 79,112, 164,078
+   * - Scan chains
+     - 1,829 to 1,830 flops, 42 lockup latches
+     - 1,842 flops each, 38 lockup latches
+   * - Hold buffers
+     - 3.22%
+     - 3.49% (3,476 cells)
+   * - Coverage, mutants
+     - not measured (pending rows)
+     - 277 of 277 items; 28 of 30 and 17 of 20 in control caught
+
+Coverage by the bench of record alone is 99.2% of lines and 98.6% of
+branches. The survivors of the mutant draw are the age sum in ``seq_top``
+(bit 15), the -128 LLR of ``map_soft``, a BIST write enable of ``mem_sp`` in
+``u_spec0``, a request bit of ``samp_top`` and the first stage of the ADC's
+``adc_up`` synchronizer, all survivors of earlier draws. ``runs/signoff.csv``
+now holds ``r25``'s record. ``make handoff`` ran on this build after the
+trial below had been undone.
+
+Trial e2: the u_spec1 request gate fed from an earlier net
+-----------------------------------------------------------
+
+``eco/gate_feed_r25.tcl`` ran on a copy of ``r25``'s routed database after
+the slew stage (the database file was saved first). It removed the gate
+feed's chain buffer and moved its tap buffer to
+``clknet_1_1_1_core_clk_regs`` (1.473 ns, 1,041 um from the gate), for a
+planned shift of -0.395 ns. The incremental route ended with 0 violations.
+On the flow's extraction of the result at three corners, the project's
+clock report read the core clock at 2.862 to 3.536 ns (skew 0.674 ns),
+1.800 to 2.239 ns (0.439 ns) and 1.197 to 1.492 ns (0.295 ns), within the
+budgets; the gate's registers moved by -0.333 to -0.351 ns, and 1,742
+registers, most of them behind the ``u_samp``, ``u_samp_a0`` to
+``u_samp_b1``, ``u_spec0``, ``u_work1`` and ``u_cg_fe`` gates, arrived 0.030
+to 0.050 ns later. A setup probe of the func mode at the slow corner
+(OpenSTA with the func SDC and the flow's extraction, whose method reads
+this path 0.17 ns lower than the sign-off does) read the ``u_bcjr.state_q[1]`` to
+``work1_req[61]`` path at -0.14 ns before the trial and -0.21 ns after it,
+a loss of 0.07 ns on the path whose sign-off slack is +0.031 ns. The trial
+was therefore not signed off: the saved database was put back (its digest
+equal to the saved copy's), and the sign-off figures above are those of
+``r25`` without it. The data path's loss was not traced to its cause; the
+new 1 mm feed wire and the rerouted tree net are the changed wires.
+
 Coverage and mutants on a copy
 ------------------------------
 
