@@ -52,7 +52,7 @@ $(BUILD)/logs/4_2_hold.done: $(RESULTS)/4_1_cts.odb
 
 route: cts
 	$(ORFS) route
-	$(MAKE) --no-print-directory $(BUILD)/logs/5_5_clock_slew.done
+	$(MAKE) --no-print-directory $(BUILD)/logs/5_6_gate_feed.done
 
 # The core clock tree is balanced on the extracted wires in three passes, each correcting what the
 # passes before it estimated. Routed repair of slew, capacitance, setup and hold then follows on the
@@ -78,6 +78,17 @@ $(BUILD)/logs/5_5_clock_slew.done: $(BUILD)/logs/5_4_eco.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_slew CORNERS=typ
 	touch $@
 
+# A clock gate whose registers end after the skew window as a whole gets its feed moved to an earlier
+# net of the ungated tree (flow/gate_feed.tcl), judged at the slow corner on the extracted wires. The new
+# feed wire slows data paths beside it (0.07 ns on a BCJR path in trial e2 of run r25), so one more
+# routed repair pass of setup and hold follows on the extracted wires.
+$(BUILD)/logs/5_6_gate_feed.done: $(BUILD)/logs/5_5_clock_slew.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_gate_feed_extract EXTRACT_STEM=5_6_gate_feed CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gate_feed.tcl RUN_LOG_NAME_STEM=5_6_gate_feed CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco
+	touch $@
+
 # The kit's seal ring, sized to the die, is merged into the final GDS. Its PCell takes w along y and
 # l along x.
 SEAL = $(BUILD)/objects/sealring.gds
@@ -96,7 +107,7 @@ final: route $(SEAL)
 # The flow's finish step merges the GDS again on every call, so it runs only when the routed database
 # or the seal ring has changed. A finished build can then be signed off and handed off at once, and
 # both read the same GDS.
-$(BUILD)/logs/6_final.done: $(BUILD)/logs/5_5_clock_slew.done $(SEAL)
+$(BUILD)/logs/6_final.done: $(BUILD)/logs/5_6_gate_feed.done $(SEAL)
 	$(ORFS) finish SEAL_GDS=$(abspath $(SEAL))
 	touch $@
 

@@ -144,13 +144,3 @@ nets that the routing script freed (31), and the power at 65.8 mW.
 Equivalence runs against the patched RTL synthesized on its own
 (``rev-synth``). ``make signoff`` signs off release 2.0 and release 2.1 side
 by side, and ``make handoff`` writes both releases' views.
-
-Trial e2 on release 2.2's run r25
----------------------------------
-
-``gate_feed_r25.tcl`` is a trial on run ``r25``'s routed database (release
-2.2), which is not part of the flow, the build or CI. It moves the feed of
-a clock gate whose registers end after the core clock's skew window to an
-earlier net of the ungated tree. On ``r25`` it moved the feed of the
-``u_spec1`` request gate, and the layout that it gave was not signed off;
-runs/release_2_2.rst (Trial e2) gives its figures and why.

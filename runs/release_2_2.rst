@@ -349,7 +349,7 @@ trial below had been undone.
 Trial e2: the u_spec1 request gate fed from an earlier net
 -----------------------------------------------------------
 
-``eco/gate_feed_r25.tcl`` ran on a copy of ``r25``'s routed database after
+``flow/gate_feed.tcl`` ran on a copy of ``r25``'s routed database after
 the slew stage (the database file was saved first). It removed the gate
 feed's chain buffer and moved its tap buffer to
 ``clknet_1_1_1_core_clk_regs`` (1.473 ns, 1,041 um from the gate), for a

@@ -1,20 +1,12 @@
-# Trial e2 on run r25's routed database; not part of the flow, the build or CI (eco/README.rst).
-#
 # The clock balance passes move buffered subtrees, and only onto tree nets of their own gate's domain, so
 # a gate whose registers are late as a whole stays late. In run r25 the 120 request registers behind the
 # u_spec1 request gate arrived at 3.32 to 3.87 ns at the slow corner on the sign-off's extraction, where
 # every other register of the core clock arrived at 2.84 to 3.45 ns, and the skew read 1.035 ns against
 # the budget of 0.70 ns (doc/floorplan.rst, Skew budget). Each gate is fed by a tap buffer on the
 # ungated tree, a chain of sg13g2_buf_2 and a feed buffer beside the gate (flow/cts_post.tcl). For each
-# gate whose latest register ends after the window, this script shortens that chain and moves the tap
+# gate whose latest register ends after the window, this stage shortens that chain and moves the tap
 # buffer to the ungated tree net that brings the gate's latest register back inside, so that the whole
 # domain moves by the same amount. A gate whose own spread does not fit the window is left as it is.
-#
-# It ran with the flow of c600439 on r25's 5_route.odb after the clock-pin slew stage, as two ORFS run calls
-# from the project's root:
-#   run RUN_SCRIPT=flow/eco_extract.tcl EXTRACT_STEM=5_6_gate_feed CORNERS=slow
-#   run RUN_SCRIPT=eco/gate_feed_r25.tcl CORNERS=slow
-# It edits 5_route.odb in place.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb

@@ -195,7 +195,7 @@ check:
   the gate. The clock-pin slew stage also
   put its buffer in front of a clock-pin buffer of the tree step, so
   `u_spec1.din_q[27]` has two buffers in series and is the latest register.
-  A trial on the routed database (`eco/gate_feed_r25.tcl`, trial `e2` in
+  A trial on the routed database (`flow/gate_feed.tcl`, trial `e2` in
   runs/release_2_2.rst) fed the gate from an earlier net 1 mm away and
   brought the skew to 0.674 / 0.439 / 0.295 ns on the flow's extraction,
   but cost 0.07 ns on the sign-off's worst setup path in a probe, which has
