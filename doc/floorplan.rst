@@ -633,6 +633,29 @@ sign-off's and the effect of the reroute. On the routed database of
 after it read 131.7 ps (the ``u_spec0`` read registers, which stand beside
 their leaf buffer).
 
+Gate feeds after the routed repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The balancing passes hang a subtree only on a tree net of its own clock
+domain, so a gate whose registers are late as a whole stays late when no net
+behind it arrives early enough. ``flow/gate_feed.tcl`` runs after the
+clock-pin slew stage, on its own extraction at the slow corner with no
+derates. It finds the earliest register of the core clock and a window of
+the slow budget less 0.06 ns (0.64 ns) from it. A gate whose latest register
+lies after the window, and whose own registers fit in it, gets its feed
+moved: the feed's chain is shortened and its tap buffer is moved to the
+ungated tree net (a buffer drives it, fewer than eight loads, no feed or
+chain net) whose arrival, with the tap's delay and wire at 0.157 ns/mm and
+0.136 ns per chain buffer, brings the gate's latest register inside; a late
+estimate counts three times an early one. The changed nets are routed again
+incrementally, and one more pass of the routed repair (``flow/eco_route.tcl``)
+on a new extraction repairs the setup and hold paths that the new feed wire
+slows. In run ``r26`` the stage moved the feed of the ``u_spec1`` request
+gate to ``clknet_1_1_1_core_clk_regs``, 1,041 um away, and removed its one
+chain buffer; the gate's registers moved by about -0.34 ns, and sign-off's
+extraction gives a ``clk`` skew of 0.661 / 0.439 / 0.314 ns at the slow,
+typical and fast corners (runs/release_2_2.rst).
+
 Scan
 ----
 

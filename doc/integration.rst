@@ -401,7 +401,7 @@ identifier without the backslashes, for example
 ``scan/pins.txt`` names the test controls (``scan_en``, the TEST_MODE
 instruction, the shift clocks) and has one row per chain with its name,
 scan input, scan output, flop count and lockup latch count. The chains of
-release 2.2 (run ``r25``) are below. The spare flops are in no chain.
+release 2.2 (runs ``r25`` and ``r26``, whose chains are the same) are below. The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -458,28 +458,28 @@ supply. The grid is described in the power grid specification.
 The limit is a static drop of 2% per rail at 1.25 times the power of the
 peak workload (five back-to-back iterations while the next block streams
 in), which is 1.6% at the workload's own power. Sign-off of release 2.2's
-run ``r25`` measured that power on the final netlist as 45.54 mW at the
+run ``r26`` measured that power on the final netlist as 45.53 mW at the
 typical corner, and a static drop with each rail fed only at its six pads:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Run ``r25``, at the peak workload power
+     - Run ``r26``, at the peak workload power
      - At 1.25 times that power (linear)
      - Limit at 1.25 times
    * - ``VDD``
-     - 0.36% (4.28 mV)
-     - 0.45% (5.35 mV)
+     - 0.36% (4.30 mV)
+     - 0.45% (5.38 mV)
      - 2% (24 mV)
    * - ``VSS``
-     - 0.33% (4.0 mV)
-     - 0.42% (5.0 mV)
+     - 0.33% (4.01 mV)
+     - 0.42% (5.01 mV)
      - 2% (24 mV)
 
-The figures at 1.25 times scale those of run ``r25``, since static drop is
+The figures at 1.25 times scale those of run ``r26``, since static drop is
 linear in current.
-The pads' own current (3.6 mW in run ``r25``) is left out, and ``IOVDD`` and
+The pads' own current (3.6 mW in run ``r26``) is left out, and ``IOVDD`` and
 ``IOVSS`` were not analysed because they feed no core cell. The drop of the
 package and board adds to these figures.
 

@@ -542,11 +542,24 @@ flow's own timing with placement parasitics unless the record says otherwise.
      - incremental route 0 violations
      - 
      - release_2_2.rst
+   * - r26
+     - 4baae35, on r25's build in the same clone
+     - gate-feed stage and one more routed repair pass, finish, fill and
+       ``make signoff SIGNOFF_ARGS=--record``; SIGNOFF PASS, 29 passed,
+       every project check passes (core clock skew 0.661 / 0.439 / 0.314 ns)
+     - +0.395 (sign-off, every mode)
+     - 0
+     - +0.084 (sign-off, fast)
+     - 0
+     - drc and lvs pass; clock-pin slew 106.47 ps
+     - 1,645,405; power 45.53 mW
+     - release_2_2.rst
 
 ``signoff.csv`` holds, for ``teq_chip``, the figures that release 2.2's run
-``r25`` wrote with ``--record``, which replaced ``r24``'s (setup slack
-+0.031 ns against +0.184 ns, hold +0.076 ns against +0.097 ns, cell area
-and power within 0.6%). ``r24``'s had replaced ``r23``'s (cell area, hold
+``r26`` wrote with ``--record`` (setup slack +0.395 ns, hold +0.084 ns),
+which replaced ``r25``'s (setup +0.031 ns, hold +0.076 ns). ``r25``'s
+replaced ``r24``'s (setup +0.184 ns, hold +0.097 ns, cell area and power
+within 0.6%). ``r24``'s had replaced ``r23``'s (cell area, hold
 slack and power moved by less than 0.3%). Before ``r23``, it held those of release 2.0's
 run ``r20`` (commit 97abc76). The file was written on that run's build
 with ``signoff run --only slack,power,placement,routing,exceptions,constrained
@@ -568,7 +581,7 @@ reduced with ``convert -resize 600x -colors 64``.
 ``routed_2_0.png`` is drawn by ``scripts/layout_png.py`` from the final
 database of release 2.0, run ``r20`` (commit 97abc76).
 ``routed_2_2.png`` is drawn by ``scripts/layout_png.py`` from the final
-database of release 2.2, run ``r25``.
+database of release 2.2, run ``r26``.
 ``revision_2_1.png`` is drawn by ``eco/revision_png.py`` from release
 2.1's routed database of run ``v3`` (commit cc5ba92): the wires of the 31
 routed nets by layer (Metal1 grey, Metal2 red, Metal3 green, Metal4 blue)

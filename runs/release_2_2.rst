@@ -342,9 +342,7 @@ Coverage by the bench of record alone is 99.2% of lines and 98.6% of
 branches. The survivors of the mutant draw are the age sum in ``seq_top``
 (bit 15), the -128 LLR of ``map_soft``, a BIST write enable of ``mem_sp`` in
 ``u_spec0``, a request bit of ``samp_top`` and the first stage of the ADC's
-``adc_up`` synchronizer, all survivors of earlier draws. ``runs/signoff.csv``
-now holds ``r25``'s record. ``make handoff`` ran on this build after the
-trial below had been undone.
+``adc_up`` synchronizer, all survivors of earlier draws. ``make handoff`` ran on this build after the trial below had been undone.
 
 Trial e2: the u_spec1 request gate fed from an earlier net
 -----------------------------------------------------------
@@ -369,6 +367,83 @@ was therefore not signed off: the saved database was put back (its digest
 equal to the saved copy's), and the sign-off figures above are those of
 ``r25`` without it. The data path's loss was not traced to its cause; the
 new 1 mm feed wire and the rerouted tree net are the changed wires.
+
+Run r26
+-------
+
+Run ``r26`` is ``r25``'s build with the gate-feed stage of 4baae35
+(doc/floorplan.rst, Gate feeds after the routed repair). The sign-off clone
+of ``r25`` was moved to 4baae35 by a fast-forward pull, after
+``runs/signoff.csv`` had been checked out again, and its routed database was
+``r25``'s after the slew stage (the same bytes as the copy saved before trial
+``e2``). ``make signoff SIGNOFF_ARGS=--record`` then took synthesis to the
+slew stage as built and ran the new stage, the finish, the fill, the
+sign-off command and the project's checks (06:41 to 08:19). The stage moved
+the same feed as trial ``e2``, with the same figures, and its incremental
+route ended with 0 violations. The repair pass after it read the flow's
+setup at -0.04 ns (TNS -0.29 ns) before repair and +0.39 ns after it, with
+5 cells added, resized or moved and 10 nets routed again, and hold at
++0.08 and +0.10 ns.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 286 s
+   PASS  coverage     277 of 277 items passed, 456 s
+   PASS  gatesim      24 of 24 items passed, 833 s
+   PASS  mutants      2 of 2 items passed, 1858 s
+   PASS  drc          3 of 3 items passed, 1988 s
+   PASS  lvs          27 of 27 items passed, 2256 s
+   SIGNOFF PASS teq_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   CLOCK_SKEW clk slow: PASS skew 0.661 ns, 10849 registers, insertion 2.837 to 3.499 ns, median 3.118 ns (budget 0.700 ns)
+   CLOCK_SKEW clk typ: PASS skew 0.439 ns, 10849 registers, insertion 1.800 to 2.240 ns, median 1.953 ns (budget 0.490 ns)
+   CLOCK_SKEW clk fast: PASS skew 0.314 ns, 10849 registers, insertion 1.213 to 1.527 ns, median 1.318 ns (budget 0.350 ns)
+
+``make signoff`` ended with exit status 0: every project check passed,
+``check_final.py`` (utilization 52.5%, aspect 1.279, six chains of 1,842
+flops with 38 lockup latches, hold buffers 3.50%, every skew within budget),
+``check_tm2.py`` (0 violations), ``scan_sim.py`` (6 of 6 chains),
+``mbist_sim.py``, ``reset_xsim.py`` (0 of 16 unknown), the extra bench
+(10 of 10 runs) and ``power_checks.py`` (218 of 218 properties and 12 of 12
+runs on both netlists).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r25``
+     - ``r26``
+   * - Core clock skew, slow / typical / fast
+     - 1.035 / 0.686 / 0.489 ns
+     - 0.661 / 0.439 / 0.314 ns
+   * - Setup, worst of all modes
+     - +0.031 ns
+     - +0.395 ns (func, slow, ``u_mbist.data_q`` to a BIST data pin of
+       ``u_samp_a0``)
+   * - Hold, worst
+     - +0.076 ns (func, fast)
+     - +0.084 ns (func, fast, ``u_mmse.estimate_high[51]`` to
+       ``u_map.soft_high_real[2]``)
+   * - Clock-pin slew, typical, worst pin
+     - 106.47 ps
+     - 106.47 ps
+   * - Power over the peak window
+     - 45.54 mW
+     - 45.53 mW
+   * - IR drop, VDD / VSS
+     - 0.36% / 0.33%
+     - 0.36% (4.30 mV) / 0.33% (4.01 mV)
+   * - Cell area
+     - 1,645,341 um2
+     - 1,645,405 um2
+   * - Hold buffers
+     - 3.49% (3,476 cells)
+     - 3.50% (3,480 cells)
+
+Bench, gate-level bench, coverage (99.2% of lines and 98.6% of branches by
+the bench of record alone) and the mutant draw (28 of 30 and 17 of 20 in
+control, the same five survivors) are as in ``r25``. ``runs/signoff.csv``
+now holds ``r26``'s record, and ``make handoff`` ran on this build after
+the sign-off.
 
 Coverage and mutants on a copy
 ------------------------------

@@ -5,20 +5,20 @@ teq_chip,bench_iterations,5
 teq_chip,bench_latency_cycles,46376
 teq_chip,bench_peak_end_ns,2.55266e+06
 teq_chip,bench_peak_start_ns,2.15227e+06
-teq_chip,cell_area_um2,1.64534e+06
+teq_chip,cell_area_um2,1.6454e+06
 teq_chip,core_area_um2,5.46855e+06
 teq_chip,die_area_um2,9.64064e+06
 teq_chip,excepted_endpoints,1762
 teq_chip,exceptions,36
-teq_chip,hold_slack_ns,0.076025
+teq_chip,hold_slack_ns,0.084257
 teq_chip,max_delays_ns,178.888
 teq_chip,multicycles,6
 teq_chip,period_ns,8.68
-teq_chip,power_mw,45.5376
-teq_chip,setup_slack_ns,0.030831
+teq_chip,power_mw,45.5313
+teq_chip,setup_slack_ns,0.394583
 teq_chip,synth_cells,164078
 teq_chip,timed_endpoints,133129
-teq_chip,wire_length_um,5.23535e+06
+teq_chip,wire_length_um,5.23478e+06
 teq_chip_rev1,bench_cycles,360245
 teq_chip_rev1,bench_iteration_cycles,9226
 teq_chip_rev1,bench_iterations,5

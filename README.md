@@ -11,7 +11,7 @@ clocked at 115.2 MHz, with full scan, a JTAG TAP and memory BIST.
 
 <img src="runs/routed_2_2.png" width="420" alt="routed chip">
 
-The routed chip of release 2.2 (run `r25`, runs/release_2_2.rst): pads in
+The routed chip of release 2.2 (run `r26`, runs/release_2_2.rst): pads in
 green (signal), red (core supply) and yellow (I/O supply), sample macros in
 two columns at the bottom, FFT, spectrum and channel-estimate macros in two
 columns at the top, the LLR macro on the east side, and the logic in the
@@ -27,7 +27,7 @@ rerouted nets around the event counters (runs/revision_2_1.png).
 | 1.1 | e6b1707 | output stage on the core clock, a functional ECO on 1.0's routed database | run `r12`, **SIGNOFF PASS teq_chip_eco1: 31 passed** (runs/release_1_1.rst) |
 | 2.0 | ce6cd2b | release 1.1's function at 45.27 mW (goal 65.8 mW), with spare cells and IDCODE revision ties | run `r21`, **SIGNOFF PASS teq_chip: 30 passed** (runs/release_2_0.rst) |
 | 2.1 | cc5ba92 | metal-only revision of 2.0: IDCODE version 1, counters keep an event that meets a clear | run `r22`, **SIGNOFF PASS teq_chip: 30 passed** and **teq_chip_rev1: 31 passed** (runs/release_2_1.rst) |
-| 2.2 | c600439 | new layout of every layer: 2.1's function with three repairs | run `r25`, **SIGNOFF PASS teq_chip: 29 passed**, but the project's core clock skew check fails; not signed off (runs/release_2_2.rst) |
+| 2.2 | 4baae35 | new layout of every layer: 2.1's function with three repairs | run `r26`, **SIGNOFF PASS teq_chip: 29 passed**, every project check of `make signoff` passes (runs/release_2_2.rst) |
 
 Each earlier release is rebuilt from a clean clone of its own commit with
 `make signoff SIGNOFF_ARGS=--release`; release 2.1's scripts and patches
@@ -61,38 +61,41 @@ IDCODE alone does not tell release 2.2 from release 2.0. The outline, pads,
 macro places, supply grid, spare groups and version ties come from release
 2.0's scripts, unchanged.
 
-Release 2.2 is **not signed off**. Run `r25` built 40fd170 from a clean
-clone with an empty build folder on 8 threads through the clock-pin slew
-stage, and `make signoff SIGNOFF_ARGS=--record` then ran on a new clone at
-c600439, which adds the locked `drift` and `noisy` vectors with the
-current decisions and changes no RTL, constraint, flow or script file. The
-sign-off command ended with **SIGNOFF PASS teq_chip: 29 passed**, with
-`signoff/pending` empty: the bench of record passes on the RTL (17 of 17)
-and on both netlists (24 of 24), and coverage and mutants meet their bars.
-One project check fails: `scripts/check_final.py` reads the core clock skew
-at 1.035 / 0.686 / 0.489 ns at the slow / typical / fast corners against
-budgets of 0.70 / 0.49 / 0.35 ns, because the 120 request registers behind
-the `u_spec1` request gate arrive up to 0.42 ns after the rest of the tree
-(Open items). Every other project check passed.
+Release 2.2 is **signed off** by run `r26`. Run `r25` built 40fd170 from
+a clean clone with an empty build folder on 8 threads through the clock-pin
+slew stage. Its sign-off at c600439, which adds the locked `drift` and
+`noisy` vectors with the current decisions, gave SIGNOFF PASS, but the
+project's skew check failed (1.035 ns at the slow corner against 0.70 ns).
+The same clone was then moved to 4baae35, which adds the gate-feed stage
+after the slew stage (doc/floorplan.rst, Gate feeds after the routed
+repair), and `make signoff SIGNOFF_ARGS=--record` ran that stage, the
+finish, the fill, the sign-off command and the project's checks on `r25`'s
+routed database. The sign-off command ended with **SIGNOFF PASS teq_chip:
+29 passed**, with `signoff/pending` empty: the bench of record passes on
+the RTL (17 of 17) and on both netlists (24 of 24), and coverage and
+mutants meet their bars. Every project check of `make signoff` passed, the
+core clock skew at 0.661 / 0.439 / 0.314 ns against 0.70 / 0.49 / 0.35 ns.
+Two of the project's tests outside `make signoff`, of the loop's lock near
+pi, fail and are listed under Open items (design review U2).
 
-| Target | Specification | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) | Release 2.2 (`r25`, c600439) |
+| Target | Specification | Release 2.0 (`r21`, ce6cd2b) | Release 2.1 (`r22`, cc5ba92) | Release 2.2 (`r26`, 4baae35) |
 | --- | --- | --- | --- | --- |
 | Iterations per data block | 5 at least | 5 | 5 | 5 |
 | Latency, last sample to last nibble | 61,500 cycles at most | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists | 46,376 on RTL and both netlists |
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.469 ns | +0.469 ns | +0.031 ns (func, a BCJR path, `state_q[1]` to `work1_req[61]`) |
-| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (shift, fast) | +0.094 ns | +0.076 ns (func, fast) |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 260 ps | 0 ns in every mode | +0.469 ns | +0.469 ns | +0.395 ns (func, a BIST data path to `u_samp_a0`) |
+| Hold, every corner, 50 ps | 0 ns in every mode | +0.094 ns (shift, fast) | +0.094 ns | +0.084 ns (func, fast) |
 | Modes func, shift, capture, mbist, jtag | all closed | 105 of 105 | 105 of 105 | 105 of 105 |
 | Port budgets (ADC 55 ns, outputs 14 ns, TAP 40 ns) | as stated | sdc 49 of 49, constrained 40 of 40, clocks: every item passes | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 | sdc 49 of 49, constrained 40 of 40, clocks 52 of 52 |
 | Clock-pin slew at typical | 150 ps at most | met, worst 103.4 ps | met, worst 103.4 ps | met, worst 106.47 ps (0 of 11,165 pins over) |
-| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | **not met: 1.035 / 0.686 / 0.489 ns** (the `u_spec1` request registers); adc_clk and tck within budget |
+| Clock tree skew (doc/floorplan.rst) | core clock 0.70 / 0.49 / 0.35 ns at slow / typical / fast | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.626 / 0.409 / 0.287 ns; adc_clk and tck within budget | 0.661 / 0.439 / 0.314 ns; adc_clk and tck within budget |
 | Slew, capacitance, fanout | Liberty and SDC limits | every item passes (46 items) | every item passes (46 items) | every item passes (46 items) |
 | Core utilization | 53% | 52.5% | 52.5% | 52.5% |
 | Core aspect ratio | 1.3 at most | same outline | same outline (frozen) | 1.279 |
 | Die area (goal at RTL freeze) | 9,700,000 um2 at most | same outline | same outline (frozen) | 9,640,644 um2 |
 | Scan chains within 2% | 6 chains | 1,828 to 1,829 flops (0.05%), 40 lockup latches; shift simulation passes on every chain | 1,828 to 1,829 flops, release 2.0's chains, 40 lockup latches; shift simulation passes on every chain | 1,842 flops in each chain (0.00%), 38 lockup latches; shift simulation passes on every chain |
-| Hold buffers | under 8% of cell area | 3.30% (3,259 cells) | 3.30% (3,259 cells) | 3.49% (3,476 cells) |
-| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | **45.27 mW** | **45.27 mW** | **45.54 mW** |
-| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.28 mV) at 45.5 mW |
+| Hold buffers | under 8% of cell area | 3.30% (3,259 cells) | 3.30% (3,259 cells) | 3.50% (3,480 cells) |
+| Peak workload power, typical corner | 65.8 mW at most from release 2.0 | **45.27 mW** | **45.27 mW** | **45.53 mW** |
+| Static IR drop | 2% per rail at 1.25 times the peak workload's power, which is 1.6% at its own power (doc/power.rst) | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.27 mV) at 45.3 mW | 0.36% (4.30 mV) at 45.5 mW |
 | TM2.bR spacing | 5 um beside wide lines | 0 violations | 0 violations | 0 violations |
 | Memory BIST on the final netlist | pass and fail | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone | clean run passes on all 11 macros; a stuck bit in `u_chest1` or `u_llr` fails that macro alone |
 | No unknown control output after `rst_n` alone | four-state | 0 of 16 unknown | 0 of 16 unknown | 0 of 16 unknown |
@@ -105,9 +108,10 @@ the `u_spec1` request gate arrive up to 0.42 ns after the rest of the tree
 | Unchanged against release 2.0 (metal-only) | base layers, placement, pins, ports, clock trees, outline, supply grid |  | frozen 11 of 11; cells added, removed, moved and resized 0; 31 nets rerouted (29 planned, 2 freed beside new wires) | not a revision |
 | Masks made again | metal and vias only |  | Metal1 to Metal5 and Via1 to Via4 (doc/integration.rst) | every layer |
 
-The release 2.2 column is run `r25` (runs/release_2_2.rst): the sign-off
+The release 2.2 column is run `r26` (runs/release_2_2.rst): the sign-off
 command with `--record` and the project's checks in the same `make
-signoff`, on a build from a clean clone. The release 2.1 column is run
+signoff`, on run `r25`'s build from a clean clone with the gate-feed stage
+added. The release 2.1 column is run
 `r22` at cc5ba92 and the release 2.0 column run `r21` at ce6cd2b
 (runs/release_2_1.rst, runs/release_2_0.rst). Releases 1.0 and 1.1 are in
 runs/release_1_0.rst and runs/release_1_1.rst.
@@ -178,38 +182,29 @@ be a link to a cache folder; it is never committed.
 
 ## Open items
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2 is not, and
-`signoff/pending` is empty; what keeps it open is the project's own skew
-check:
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off, and so is release 2.2 (run
+`r26`), with `signoff/pending` empty. Open in release 2.2:
 
-- The core clock skew of run `r25` is 1.035 / 0.686 / 0.489 ns at the slow
-  / typical / fast corners against the budgets of 0.70 / 0.49 / 0.35 ns
-  (doc/floorplan.rst), so `scripts/check_final.py` fails and `make
-  signoff` ends with an error, although the sign-off command passes and
-  setup and hold close in every mode (+0.031 ns, +0.076 ns). The 120
-  request registers behind the `u_spec1` request gate arrive at 3.315 to
-  3.872 ns at the slow corner, where every other register arrives at 2.837
-  to 3.449 ns. The routed balancing passes hang a subtree only on a net of
-  its own gate's domain, which arrives too late there, and no earlier
-  ungated net, other than the feeds of other gates, lies within 800 um of
-  the gate. The clock-pin slew stage also
-  put its buffer in front of a clock-pin buffer of the tree step, so
-  `u_spec1.din_q[27]` has two buffers in series and is the latest register.
-  A trial on the routed database (`flow/gate_feed.tcl`, trial `e2` in
-  runs/release_2_2.rst) fed the gate from an earlier net 1 mm away and
-  brought the skew to 0.674 / 0.439 / 0.295 ns on the flow's extraction,
-  but cost 0.07 ns on the sign-off's worst setup path in a probe, which has
-  +0.031 ns; it was undone and is not signed off. A mend needs the gate's
-  feed to move in the tree step or in the balancing passes, with a new
-  layout run, and the slew stage to leave buffers out of its loads.
-- Setup slack fell from +0.184 ns in run `r24` to +0.031 ns in run `r25`
-  (a BCJR path, `u_bcjr.state_q[1]` to `work1_req[61]`); the cause of the
-  change was not traced.
+- The core clock skew meets its budgets only through the gate-feed stage,
+  which moved the feed of the `u_spec1` request gate to a tree net 1,041 um
+  away after the routed repair; its new wire slowed data paths beside it,
+  which one more routed repair pass took back (setup +0.395 ns). In run
+  `r25`, without the stage, the gate's 120 registers arrived at up to
+  3.872 ns at the slow corner against 3.449 ns for every other register,
+  since the balancing passes hang a subtree only on a net of its own gate's
+  domain. Choosing the gate's tap in the tree step would avoid the long
+  wire and needs a new layout run. The clock-pin slew stage also put its
+  buffer in front of a clock-pin buffer of the tree step, so
+  `u_spec1.din_q[27]` has two buffers in series and is still the latest
+  register.
+- Setup slack was +0.031 ns in run `r25` against +0.184 ns in run `r24`,
+  on a BCJR path (`u_bcjr.state_q[1]` to `work1_req[61]`); the cause of
+  that change was not traced.
 - The mutant draw of run `r25` leaves five survivors, all survivors of
   earlier draws: the age sum in `seq_top`, the -128 LLR of `map_soft`, a
   BIST write enable of `mem_sp` in `u_spec0`, a request bit of `samp_top`
   and the first stage of the ADC's `adc_up` synchronizer. No new test was
-  written for them in this release. With sign-off's mutant 21 of an earlier
+  written for them in this release. The draw of run `r26` is the same. With sign-off's mutant 21 of an earlier
   draw (a zero tap of `fe_fetch`), `drift_2_2` failed in the project's RTL
   simulation but passed in the sign-off command's mutant simulation; the
   cause of that difference was not traced.
