@@ -98,15 +98,14 @@ input or tool, a tool error, or a view that is empty. It also fails when:
   reading the written file back with the slow SPEF, or the file read back
   does not write the same constraints again.
 
-The tool logs stay in ``logs/`` of the hand-off folder. On run ``r25`` the
+The tool logs stay in ``logs/`` of the hand-off folder. On run ``r26`` the
 script built the 22 views after its sign-off run (``HANDOFF: PASS 22
-views``; ``make handoff`` took about 10 minutes beside other runs), and on
-run ``r21`` in 4 min 37 s with the sign-off parasitics (run ``r20``: about 7
-minutes beside another sign-off run; run ``b9``: about 5.5 minutes with
-``--extract``). On ``r25`` the GDS was 238 MB, the netlist 13 MB and each
-SPEF 113 MB. Its ``MANIFEST.txt`` names c600439 "with changes": the
-sign-off's ``--record`` had rewritten ``runs/signoff.csv`` in that
-checkout.
+views``; ``make handoff`` took about 4 minutes), and on run ``r21`` in
+4 min 37 s with the sign-off parasitics (run ``r20``: about 7 minutes beside
+another sign-off run; run ``b9``: about 5.5 minutes with ``--extract``). On
+``r26`` the GDS was 238 MB, the netlist 13 MB and each SPEF 113 MB. Its
+``MANIFEST.txt`` names 4baae35 "with changes": the sign-off's ``--record``
+had rewritten ``runs/signoff.csv`` in that checkout.
 
 The timing models cover the ``func`` mode only, and the test modes are timed
 with their constraint files on the netlist and SPEF. In runs ``r20`` and

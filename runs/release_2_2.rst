@@ -442,8 +442,8 @@ runs on both netlists).
 Bench, gate-level bench, coverage (99.2% of lines and 98.6% of branches by
 the bench of record alone) and the mutant draw (28 of 30 and 17 of 20 in
 control, the same five survivors) are as in ``r25``. ``runs/signoff.csv``
-now holds ``r26``'s record, and ``make handoff`` ran on this build after
-the sign-off.
+now holds ``r26``'s record. ``make handoff`` ran on this build after the
+sign-off (08:19 to 08:23) and printed ``HANDOFF: PASS 22 views``.
 
 Coverage and mutants on a copy
 ------------------------------
